@@ -36,7 +36,13 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=throughput",
+      "+test=short_drain",
+      "+test=saturation",
+      "+test=reset",
+      "+test=length_errors",
+      "+test=random"
     ]
   },
   "spec": "doc/plan.rst",

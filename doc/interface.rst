@@ -251,6 +251,14 @@ buffers are emptied, and a decoder port that holds a codeword ends it with one w
 ``dec_last`` and ``dec_abort`` set, zero data, and the next word index. Beats that arrive while the
 instances are off are dropped and counted. Slot requests wait.
 
+A word already shown on ``dec_valid`` when an abort comes stays until it is taken. If it was not the
+codeword's last word, the abort word follows it with the next index. Taking a word after an abort
+frees nothing, so an id that has been granted again is not freed by its old owner's word.
+
+After an abort, firmware must stop the sequencer's passes for every codeword that did not end at a
+decoder port before it writes ``PWR_CTRL.on`` again. The top sends no abort word on ``rst_n``, so the
+flash sequencer and the decoder must be reset together with ``rst_n``.
+
 Scan. In ``scan_mode`` isolation is off, every clock gate is open, and ``pwr_sw_req`` is forced high
 by an always-on gate after its register. Scan test starts with ``pwr_sw_ack`` high.
 
@@ -300,7 +308,9 @@ Instance behaviour seen at its ports:
   ``rel_last`` on word ``N-1``. A second slot that reaches its final beat during a drain is drained
   when the first drain ends. Beats of the other slot are taken at one per cycle throughout.
 - ``in_ready`` stays high while fewer than ``BUF_DEPTH`` beats are held. With ``rel_ready`` held
-  high, ``in_ready`` never falls.
+  high and at most one slot accumulating, ``in_ready`` never falls. While both slots accumulate, a
+  head beat can wait a cycle for a bank pair whose posted write is displaced by a second write, so
+  the held count can grow and ``in_ready`` can fall.
 - After reset both slots are empty, nothing drains, and ``in_ready`` rises in the first cycle after
   ``rst_n`` is seen high.
 
