@@ -213,8 +213,23 @@ Sizing rule:
 - The cell ceilings of the specification's limits (38,000 per instance, 34,000 for the top, twice
   the estimates) are not changed.
 
-As a first cut, the units alone come to about 11,500 to 12,000 cells at depth 8, so 19,000 is likely
-to prove high and the depth to end at 12. This is an estimate from the units, not a synthesis result.
+The units alone came to about 11,500 to 12,000 cells at depth 8 by our count, but the first
+synthesis of the partition (ORFS, SS libraries, flops without DFFHQx4) gave more, because each
+32-lane bypass and each posted write is a wide mux:
+
+========= =====================
+BUF_DEPTH Cells at synthesis
+========= =====================
+4         16,368
+6         18,246
+7         19,311
+8         20,501
+12        24,264
+========= =====================
+
+At depth 7 the placed partition holds 19,344 standard cells besides its SRAMs, taps and end caps
+(run ``merger-place-d7`` in the run table), and depth 6 would come to about 18,300, so ``BUF_DEPTH``
+is 7. The planned 19,000 cells per instance therefore stands, within 2%.
 
 Burst tolerance follows from the depth:
 
@@ -229,6 +244,7 @@ BUF_DEPTH Ingress beats after the head Release words of stall before the
           stops                        drain pauses
 ========= ============================ =====================================
 4         3                            1
+7         6                            4
 8         7                            5
 12        11                           9
 ========= ============================ =====================================
