@@ -131,7 +131,7 @@ the clock named.
 =========== ==================== ====== ========== ==================================================
 Offset      Name                 Access Reset      Fields
 =========== ==================== ====== ========== ==================================================
-0x000       ``CTRL``             RW     0x0        [0] ``cg_force``: holds every clock gate open
+0x000       ``CTRL``             RW     0x0        [0] ``cg_force``: holds every activity gate open
 0x004       ``STATUS``           RO     0x0        [15:0] slot busy, one bit per slot id;
                                                    [16] instances on
 0x008       ``PWR_CTRL``         RW     0x0        [0] ``on``: 1 asks for power-up, 0 for power-down.
@@ -171,6 +171,10 @@ Code  State       Meaning
 6     WAIT_LOW    isolation on, instances in reset, gates closed, request low, waiting for
                   the acknowledge to fall
 ===== =========== ==========================================================================
+
+``cg_force`` opens the instances' root clock gates while their clocks are on, and every gate inside
+the instances. The gates of the top's buffer entries are load enables, which clock an entry only when
+it is written, so they follow their writes whatever ``cg_force`` says.
 
 Event counters wrap at 2^32. A counter read and an event in the same cycle give the old value. A
 write to a counter and an event in the same ``clk`` cycle leave 0.
@@ -234,15 +238,19 @@ Modes and resets
 
 ``rst_n`` alone. The core domain resets: every slot is freed without a count, the channel skid,
 crossbar, collection and decoder registers are emptied, and the instances are reset. The registers,
-the increment table and the power state are kept. While ``rst_n`` is low and until its synchronizer
-releases, ``ch_ready``, ``slot_req_ready``, ``slot_gnt_valid`` and ``dec_valid`` are low. The first
-cycle after the internal reset ends accepts beats and requests again. Slot ids freed by the reset
-become grantable at once.
+the increment table and the power state are kept. ``rst_n`` passes a two-flop synchronizer, so the
+core enters reset at the second rising edge of ``clk`` after ``rst_n`` falls and leaves it at the
+second rising edge after ``rst_n`` rises. While the core is in reset, ``ch_ready``,
+``slot_req_ready``, ``slot_gnt_valid`` and ``dec_valid`` are low. A transfer taken in the two cycles
+before the internal reset is lost with it. The first cycle after the internal reset ends accepts
+beats and requests again. Slot ids freed by the reset become grantable at once.
 
 ``axi_aresetn`` alone. The register domain resets: every register and the increment table return to
 their reset values and the power state goes to OFF. An AXI reset with the instances on is an abort.
-While it is low ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid``
-are low.
+It passes its own two-flop synchronizer on ``axi_aclk``, as ``rst_n`` does on ``clk``, and while the
+register domain is in reset ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` are low. Isolation comes on at the edge where the register domain enters reset,
+the same edge that drops ``pwr_sw_req``, so it is on before the rail can fall.
 
 Abort. An acknowledge that falls while on, a power-down time-out and an AXI reset each take the
 instances down at once. Isolation is on from the first ``axi_aclk`` edge. In the core, every

@@ -1,7 +1,7 @@
 upf_version 2.1
 
 # Object names are those of the synthesized top, which is flat apart from the eight rrm_merger
-# black boxes, so a generate scope appears as part of a flat instance name (g_inst[0].u_merger).
+# black boxes, so a generate scope appears as part of a flat instance name (g_inst[0].u_clamp).
 
 # SUPPLY PORTS AND NETS
 # VDD_SW comes from the package switch and enters the block as a port of its own.
@@ -23,7 +23,7 @@ set_domain_supply_net PD_TOP -primary_power_net VDD -primary_ground_net VSS
 
 set mergers {}
 foreach index {0 1 2 3 4 5 6 7} {
-  lappend mergers "g_inst\[$index\].u_merger"
+  lappend mergers "u_merger_$index"
 }
 create_power_domain PD_MERGER -elements $mergers
 set_domain_supply_net PD_MERGER -primary_power_net VDD_SW -primary_ground_net VSS
@@ -66,7 +66,7 @@ foreach index {0 1 2 3 4 5 6 7} {
       } else {
         set pin "$port\[$lane\]"
       }
-      lappend clamps [list "g_inst\[$index\].u_clamp.g_bit\[$bit\].u_and" "g_inst\[$index\].u_merger/$pin"]
+      lappend clamps [list "g_inst\[$index\].u_clamp.g_bit\[$bit\].u_and" "u_merger_$index/$pin"]
       incr bit
     }
   }

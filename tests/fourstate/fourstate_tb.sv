@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 // Instance paths in the top, kept in one place.
-`define MERGER(top, k) top.g_inst[k].u_merger
+`define MERGER(top, k) top.u_merger_``k
 `define ISO_N(top) top.clamp_iso_n
 `define PWR_STATE(top) top.pwr_state
 
@@ -228,50 +228,55 @@ module fourstate_tb;
   // INSTANCES OFF
   // While the acknowledge is low every instance output is forced unknown in the top under test
   // and to 0 in the reference. The forces go when the acknowledge rises.
-  genvar k;
+  // Instance names carry their index, so each rail is written out by this macro.
+`define RAIL(k) \
+  initial begin                                        \
+    while (!$test$plusargs("test=reset")) begin        \
+      force `MERGER(dut, k).in_ready  = 1'bx;          \
+      force `MERGER(dut, k).rel_valid = 1'bx;          \
+      force `MERGER(dut, k).rel_data  = {128{1'bx}};   \
+      force `MERGER(dut, k).rel_slot  = 1'bx;          \
+      force `MERGER(dut, k).rel_word  = {9{1'bx}};     \
+      force `MERGER(dut, k).rel_last  = 1'bx;          \
+      force `MERGER(dut, k).st_error  = 1'bx;          \
+      force `MERGER(dut, k).scan_out  = 2'bxx;         \
+      force `MERGER(reference, k).in_ready  = 1'b0;    \
+      force `MERGER(reference, k).rel_valid = 1'b0;    \
+      force `MERGER(reference, k).rel_data  = 128'd0;  \
+      force `MERGER(reference, k).rel_slot  = 1'b0;    \
+      force `MERGER(reference, k).rel_word  = 9'd0;    \
+      force `MERGER(reference, k).rel_last  = 1'b0;    \
+      force `MERGER(reference, k).st_error  = 1'b0;    \
+      force `MERGER(reference, k).scan_out  = 2'b00;   \
+      @(posedge pwr_sw_ack);                           \
+      release `MERGER(dut, k).in_ready;                \
+      release `MERGER(dut, k).rel_valid;               \
+      release `MERGER(dut, k).rel_data;                \
+      release `MERGER(dut, k).rel_slot;                \
+      release `MERGER(dut, k).rel_word;                \
+      release `MERGER(dut, k).rel_last;                \
+      release `MERGER(dut, k).st_error;                \
+      release `MERGER(dut, k).scan_out;                \
+      release `MERGER(reference, k).in_ready;          \
+      release `MERGER(reference, k).rel_valid;         \
+      release `MERGER(reference, k).rel_data;          \
+      release `MERGER(reference, k).rel_slot;          \
+      release `MERGER(reference, k).rel_word;          \
+      release `MERGER(reference, k).rel_last;          \
+      release `MERGER(reference, k).st_error;          \
+      release `MERGER(reference, k).scan_out;          \
+      @(negedge pwr_sw_ack);                           \
+    end                                                \
+  end                                                 
 
-  generate
-    for (k = 0; k < 8; k = k + 1) begin : g_rail
-      initial begin
-        while (!$test$plusargs("test=reset")) begin
-          force `MERGER(dut, k).in_ready  = 1'bx;
-          force `MERGER(dut, k).rel_valid = 1'bx;
-          force `MERGER(dut, k).rel_data  = {128{1'bx}};
-          force `MERGER(dut, k).rel_slot  = 1'bx;
-          force `MERGER(dut, k).rel_word  = {9{1'bx}};
-          force `MERGER(dut, k).rel_last  = 1'bx;
-          force `MERGER(dut, k).st_error  = 1'bx;
-          force `MERGER(dut, k).scan_out  = 2'bxx;
-          force `MERGER(reference, k).in_ready  = 1'b0;
-          force `MERGER(reference, k).rel_valid = 1'b0;
-          force `MERGER(reference, k).rel_data  = 128'd0;
-          force `MERGER(reference, k).rel_slot  = 1'b0;
-          force `MERGER(reference, k).rel_word  = 9'd0;
-          force `MERGER(reference, k).rel_last  = 1'b0;
-          force `MERGER(reference, k).st_error  = 1'b0;
-          force `MERGER(reference, k).scan_out  = 2'b00;
-          @(posedge pwr_sw_ack);
-          release `MERGER(dut, k).in_ready;
-          release `MERGER(dut, k).rel_valid;
-          release `MERGER(dut, k).rel_data;
-          release `MERGER(dut, k).rel_slot;
-          release `MERGER(dut, k).rel_word;
-          release `MERGER(dut, k).rel_last;
-          release `MERGER(dut, k).st_error;
-          release `MERGER(dut, k).scan_out;
-          release `MERGER(reference, k).in_ready;
-          release `MERGER(reference, k).rel_valid;
-          release `MERGER(reference, k).rel_data;
-          release `MERGER(reference, k).rel_slot;
-          release `MERGER(reference, k).rel_word;
-          release `MERGER(reference, k).rel_last;
-          release `MERGER(reference, k).st_error;
-          release `MERGER(reference, k).scan_out;
-          @(negedge pwr_sw_ack);
-        end
-      end
-    end
-  endgenerate
+  `RAIL(0)
+  `RAIL(1)
+  `RAIL(2)
+  `RAIL(3)
+  `RAIL(4)
+  `RAIL(5)
+  `RAIL(6)
+  `RAIL(7)
 
   // OUTPUT MONITOR
   wire [29:0] control_out = {ch_ready, slot_req_ready, slot_gnt_valid, dec_valid, dec_last,
