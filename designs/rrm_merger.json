@@ -39,10 +39,14 @@
       "+test=workload",
       "+test=throughput",
       "+test=short_drain",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5",
       "+test=saturation",
       "+test=reset",
-      "+test=length_errors",
-      "+test=random"
+      "+test=length_errors"
     ]
   },
   "spec": "doc/plan.rst",
