@@ -94,10 +94,12 @@ module rrm_ingress_fifo #(
     end
   end
 
+  // Every push writes the entry at write_ptr, so the issue decision stays off the load enables.
+  // When the beat goes straight to the head, that entry is empty and the pointer does not move.
   integer entry;
   always @(posedge data_clk) begin
     for (entry = 0; entry < STORE_DEPTH; entry = entry + 1) begin
-      if (store_push && (write_ptr == entry[3:0])) begin
+      if (push && (write_ptr == entry[3:0])) begin
         store[entry] <= in_beat;
       end
     end

@@ -7,7 +7,7 @@ module rrm_ingress_xbar (
   input  [127:0] inc_table,
 
   // CHANNEL HEADS
-  input  [15:0]  head_valid,
+  input  [127:0] head_target,
   input  [511:0] head_data,
   input  [63:0]  head_slot,
   input  [63:0]  head_pass,
@@ -47,8 +47,10 @@ module rrm_ingress_xbar (
     for (inst = 0; inst < 8; inst = inst + 1) begin : g_inst
       wire [15:0] request;
       wire [15:0] grant;
-      wire        space;
+      wire        arbiter_enable;
+      wire        stage_space;
       wire        take;
+      wire        transfer;
       wire        keep;
       wire [3:0]  slot_id;
       wire [7:0]  inc_pair;
@@ -58,28 +60,37 @@ module rrm_ingress_xbar (
       reg  [3:0]  sel_pass;
       reg  [8:0]  sel_beat;
       reg         sel_last;
+      reg         grant_valid;
+      reg  [31:0] grant_data;
+      reg         grant_slot;
+      reg  [3:0]  grant_pass;
+      reg  [8:0]  grant_beat;
+      reg         grant_last;
       integer     chan;
 
       localparam [2:0] INST_ID = inst;
 
       // REQUESTS AND ARBITER
+      // The granted beat register is free, or moves on this cycle, so a grant never waits.
       for (chan_gen = 0; chan_gen < 16; chan_gen = chan_gen + 1) begin : g_req
-        assign request[chan_gen] = head_valid[chan_gen] & (head_slot[4*chan_gen+3:4*chan_gen+1] == INST_ID);
+        assign request[chan_gen] = head_target[8*chan_gen + inst];
       end
+
+      assign arbiter_enable = ~grant_valid | stage_space;
 
       rrm_rr_arbiter #(
         .WIDTH (16)
       ) u_arbiter (
         .clk     (clk),
         .rst_n   (rst_n),
-        .enable  (space),
+        .enable  (arbiter_enable),
         .request (request),
         .grant   (grant)
       );
 
       assign grant_flat[16*inst+15:16*inst] = grant;
+      assign take = |grant;
 
-      // GRANTED BEAT
       always @(*) begin
         sel_data = 32'd0;
         sel_slot = 1'b0;
@@ -97,15 +108,36 @@ module rrm_ingress_xbar (
         end
       end
 
-      // PASS COUNT AND DROP
-      assign take     = |grant;
-      assign slot_id  = {INST_ID, sel_slot};
-      assign keep     = take & inst_on & slot_accum[slot_id];
-      assign inc_pair = inc_table[8*sel_pass +: 8];
+      // GRANTED BEAT REGISTER
+      // Only the data after the grant is pipelined: this register sits by the arbiter, and the
+      // lookups and the drop decision are made on its output.
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          grant_valid <= 1'b0;
+        end else if (arbiter_enable) begin
+          grant_valid <= take;
+        end
+      end
 
-      assign pass_done[inst] = keep & sel_last;
-      assign pass_slot[inst] = sel_slot;
-      assign beat_drop[inst] = take & ~keep;
+      always @(posedge clk) begin
+        if (arbiter_enable) begin
+          grant_data <= sel_data;
+          grant_slot <= sel_slot;
+          grant_pass <= sel_pass;
+          grant_beat <= sel_beat;
+          grant_last <= sel_last;
+        end
+      end
+
+      // PASS COUNT AND DROP
+      assign transfer = grant_valid & stage_space;
+      assign slot_id  = {INST_ID, grant_slot};
+      assign keep     = transfer & inst_on & slot_accum[slot_id];
+      assign inc_pair = inc_table[8*grant_pass +: 8];
+
+      assign pass_done[inst] = keep & grant_last;
+      assign pass_slot[inst] = grant_slot;
+      assign beat_drop[inst] = transfer & ~keep;
 
       // OUTPUT REGISTER
       rrm_skid_buf #(
@@ -116,12 +148,12 @@ module rrm_ingress_xbar (
         .scan_mode  (scan_mode),
         .clear      (~inst_on),
         .push       (keep),
-        .push_data  ({slot_final[slot_id] & sel_last, slot_first[slot_id], inc_pair,
-                      sel_last, sel_beat, sel_slot, sel_data}),
+        .push_data  ({slot_final[slot_id] & grant_last, slot_first[slot_id], inc_pair,
+                      grant_last, grant_beat, grant_slot, grant_data}),
         .pop        (in_valid[inst] & in_ready[inst]),
         .head_valid (in_valid[inst]),
         .head_data  (stage_bits),
-        .space      (space)
+        .space      (stage_space)
       );
 
       assign in_data[32*inst+31:32*inst] = stage_bits[31:0];

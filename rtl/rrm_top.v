@@ -182,7 +182,7 @@ module rrm_top (
   assign pwr_sw_req = sw_request | scan_mode;
 
   // CHANNEL PORTS
-  wire [15:0]  head_valid;
+  wire [127:0] head_target;
   wire [511:0] head_data;
   wire [63:0]  head_slot;
   wire [63:0]  head_pass;
@@ -195,24 +195,24 @@ module rrm_top (
   generate
     for (chan = 0; chan < 16; chan = chan + 1) begin : g_channel
       rrm_channel_port u_channel (
-        .clk        (clk),
-        .rst_n      (core_rst_n),
-        .port_open  (core_open),
-        .scan_mode  (scan_mode),
-        .ch_valid   (ch_valid[chan]),
-        .ch_ready   (ch_ready[chan]),
-        .ch_data    (ch_data[32*chan +: 32]),
-        .ch_slot    (ch_slot[4*chan +: 4]),
-        .ch_pass    (ch_pass[4*chan +: 4]),
-        .ch_beat    (ch_beat[9*chan +: 9]),
-        .ch_last    (ch_last[chan]),
-        .pop        (head_pop[chan]),
-        .head_valid (head_valid[chan]),
-        .head_data  (head_data[32*chan +: 32]),
-        .head_slot  (head_slot[4*chan +: 4]),
-        .head_pass  (head_pass[4*chan +: 4]),
-        .head_beat  (head_beat[9*chan +: 9]),
-        .head_last  (head_last[chan])
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .port_open   (core_open),
+        .scan_mode   (scan_mode),
+        .ch_valid    (ch_valid[chan]),
+        .ch_ready    (ch_ready[chan]),
+        .ch_data     (ch_data[32*chan +: 32]),
+        .ch_slot     (ch_slot[4*chan +: 4]),
+        .ch_pass     (ch_pass[4*chan +: 4]),
+        .ch_beat     (ch_beat[9*chan +: 9]),
+        .ch_last     (ch_last[chan]),
+        .pop         (head_pop[chan]),
+        .head_target (head_target[8*chan +: 8]),
+        .head_data   (head_data[32*chan +: 32]),
+        .head_slot   (head_slot[4*chan +: 4]),
+        .head_pass   (head_pass[4*chan +: 4]),
+        .head_beat   (head_beat[9*chan +: 9]),
+        .head_last   (head_last[chan])
       );
     end
   endgenerate
@@ -237,34 +237,34 @@ module rrm_top (
   wire [31:0]  in_inc1;
 
   rrm_ingress_xbar u_xbar (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .scan_mode  (scan_mode),
-    .inst_on    (inst_on),
-    .inc_table  (inc_table),
-    .head_valid (head_valid),
-    .head_data  (head_data),
-    .head_slot  (head_slot),
-    .head_pass  (head_pass),
-    .head_beat  (head_beat),
-    .head_last  (head_last),
-    .head_pop   (head_pop),
-    .slot_accum (slot_accum),
-    .slot_first (slot_first),
-    .slot_final (slot_final),
-    .pass_done  (pass_done),
-    .pass_slot  (pass_slot),
-    .beat_drop  (beat_drop),
-    .in_valid   (in_valid),
-    .in_ready   (in_ready),
-    .in_data    (in_data),
-    .in_slot    (in_slot),
-    .in_beat    (in_beat),
-    .in_last    (in_last),
-    .in_first   (in_first),
-    .in_final   (in_final),
-    .in_inc0    (in_inc0),
-    .in_inc1    (in_inc1)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .inst_on     (inst_on),
+    .inc_table   (inc_table),
+    .head_target (head_target),
+    .head_data   (head_data),
+    .head_slot   (head_slot),
+    .head_pass   (head_pass),
+    .head_beat   (head_beat),
+    .head_last   (head_last),
+    .head_pop    (head_pop),
+    .slot_accum  (slot_accum),
+    .slot_first  (slot_first),
+    .slot_final  (slot_final),
+    .pass_done   (pass_done),
+    .pass_slot   (pass_slot),
+    .beat_drop   (beat_drop),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_data     (in_data),
+    .in_slot     (in_slot),
+    .in_beat     (in_beat),
+    .in_last     (in_last),
+    .in_first    (in_first),
+    .in_final    (in_final),
+    .in_inc0     (in_inc0),
+    .in_inc1     (in_inc1)
   );
 
   // SLOT ALLOCATOR
