@@ -46,7 +46,8 @@
       "+test=random +seed=5",
       "+test=saturation",
       "+test=reset",
-      "+test=length_errors"
+      "+test=length_errors",
+      "+test=corners"
     ]
   },
   "spec": "doc/plan.rst",

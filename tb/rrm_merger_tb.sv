@@ -353,6 +353,7 @@ module rrm_merger_tb;
   int          slot_length[2];
   drain_job    jobs[$];
   int          drops[$];
+  int          drop_seqs[$];
   int          accepted_seq;
   int          retired_seq;
   int          last_drain_end;
@@ -370,11 +371,13 @@ module rrm_merger_tb;
   int ready_high_run;
   int last_ready_low;
   int last_in_ready_low;
+  int in_ready_low_count;
   int last_irregular;
   int last_read_accept;
   int last_accept;
   int gap_run;
   bit strict_drain;
+  bit ready_strict;                     // in_ready must stay high, whatever the held count
   bit error_late_reported;
 
   // STIMULUS STATE
@@ -429,6 +432,7 @@ module rrm_merger_tb;
   function automatic void model_reset();
     jobs.delete();
     drops.delete();
+    drop_seqs.delete();
     plan0.delete();
     plan1.delete();
     for (int s = 0; s < 2; s++) begin
@@ -441,6 +445,12 @@ module rrm_merger_tb;
     gap_run = 0;
     holding = 1'b0;
     error_late_reported = 1'b0;
+  endfunction
+
+  function automatic void drop_beat();
+    drops.push_back(cycle);
+    drop_seqs.push_back(accepted_seq);
+    drop_count++;
   endfunction
 
   function automatic void accept_beat(input beat_t b);
@@ -469,18 +479,17 @@ module rrm_merger_tb;
 
     // drops
     if (slot_state[s] == SLOT_DRAIN) begin
-      drops.push_back(cycle);
-      drop_count++;
+      drop_beat();
       return;
     end
     if (!b.is_first) begin
-      if (slot_state[s] == SLOT_EMPTY) begin
-        fail($sformatf("bench sent a later-pass beat to an empty slot (%s)", beat_text(b)));
+      // no length yet (fresh slot, or first pass still running): nothing to add to
+      if (slot_state[s] == SLOT_EMPTY || slot_length[s] > MAX_BEATS) begin
+        drop_beat();
         return;
       end
       if (int'(b.beat) >= slot_length[s]) begin
-        drops.push_back(cycle);
-        drop_count++;
+        drop_beat();
         return;
       end
     end else if (slot_state[s] == SLOT_EMPTY) begin
@@ -543,11 +552,21 @@ module rrm_merger_tb;
   endfunction
 
   // OUTPUT CHECKS
+  // Upper bound on the beats held. A drain's first word retires its final beat, and an st_error
+  // pulse its dropped beat, each with every beat before it: a drop can only be decided once all
+  // earlier beats of the FIFO have been taken, since they may set the length or start a drain.
+  function automatic int held_bound();
+    return accepted_seq - retired_seq;
+  endfunction
+
   function automatic void check_in_ready();
     int held;
-    held = accepted_seq - retired_seq;
+    held = held_bound();
     if (in_ready === 1'b1) begin
       return;
+    end
+    if (ready_strict) begin
+      fail($sformatf("in_ready low in a sequence that must not stall (%0d beats held at most)", held));
     end
     if (held < BUF_DEPTH) begin
       fail($sformatf("in_ready low with at most %0d beats held", held));
@@ -644,6 +663,10 @@ module rrm_merger_tb;
         fail("st_error with no dropped beat");
       end else begin
         void'(drops.pop_front());
+        if (drop_seqs[0] > retired_seq) begin
+          retired_seq = drop_seqs[0];
+        end
+        void'(drop_seqs.pop_front());
         error_late_reported = 1'b0;
       end
     end else if (st_error !== 1'b0) begin
@@ -1004,6 +1027,7 @@ module rrm_merger_tb;
     end
     if (rst_prev1 && in_ready !== 1'b1) begin
       last_in_ready_low = cycle;
+      in_ready_low_count++;
     end
     rst_prev2 = rst_prev1;
     rst_prev1 = 1'b1;
@@ -1021,7 +1045,7 @@ module rrm_merger_tb;
     $display("TRACE %0d rst %0d in %0d/%0d s%0d b%0d f%0d l%0d F%0d | %s", cycle, rst_n, in_valid,
              in_ready, in_slot, in_beat, in_first, in_last, in_final,
              $sformatf("rel %0d/%0d s%0d w%0d l%0d | err %0d | held %0d drains %0d", rel_valid,
-                       rel_ready, rel_slot, rel_word, rel_last, st_error, accepted_seq - retired_seq,
+                       rel_ready, rel_slot, rel_word, rel_last, st_error, held_bound(),
                        jobs.size()));
   endfunction
 
@@ -1427,6 +1451,243 @@ module rrm_merger_tb;
     $display("NOTE %0d beats dropped, %0d strays", drop_count, stray_count);
   endtask
 
+  // DIRECTED SEQUENCES
+  // One beat of a one-beat codeword, with fresh data and increments
+  function automatic void push_short(input int slot, input bit first, input bit final_beat);
+    logic [3:0] inc0;
+    logic [3:0] inc1;
+    gen.pick_inc(INC_ANY, inc0, inc1);
+    push_beat(gen.make_beat(slot, 0, gen.random_data(), first, 1'b1, final_beat, inc0, inc1, 0, first,
+                            1'b0));
+  endfunction
+
+  // One beat with free choice of row and flags
+  function automatic void push_row(input int slot, input int row, input bit first, input bit last,
+                                   input bit final_beat);
+    logic [3:0] inc0;
+    logic [3:0] inc1;
+    gen.pick_inc(INC_ANY, inc0, inc1);
+    push_beat(gen.make_beat(slot, row, gen.random_data(), first, last, final_beat, inc0, inc1, 0,
+                            first && row == 0, 1'b0));
+  endfunction
+
+  function automatic void push_later(input int slot, input int row, input bit last);
+    push_row(slot, row, 1'b0, last, 1'b0);
+  endfunction
+
+  // rel_ready low from the sequence's first beat for the given number of cycles
+  function automatic void hold_release(input int cycles);
+    if (cycles > 0) begin
+      push_entry(ENTRY_READY, 0);
+      push_entry(ENTRY_GAP, 1);
+    end
+  endfunction
+
+  function automatic void free_release(input int cycles, input int used);
+    if (cycles > 0) begin
+      if (cycles - used > 1) begin
+        push_entry(ENTRY_GAP, cycles - used - 1);
+      end
+      push_entry(ENTRY_READY, 100);
+    end
+  endfunction
+
+  task automatic run_sequence(input bit strict);
+    ready_strict = strict;
+    run_script();
+    finish_traffic(400);
+    ready_strict = 1'b0;
+  endtask
+
+  // P1: the second beat to a row lands four cycles after the first, while the release is blocked
+  task automatic sequence_p1(input int a, input int hold);
+    int b;
+    b = 1 - a;
+    hold_release(hold);
+    push_short(a, 1'b1, 1'b0);
+    push_short(a, 1'b0, 1'b1);
+    push_short(b, 1'b1, 1'b0);
+    push_entry(ENTRY_GAP, 3);
+    push_short(b, 1'b0, 1'b1);
+    free_release(hold, 7);
+    run_sequence(1'b1);
+  endtask
+
+  // P2: both slots accumulate one-beat codewords in the same stretch of cycles
+  task automatic sequence_p2(input int a, input int hold);
+    int b;
+    b = 1 - a;
+    hold_release(hold);
+    push_short(a, 1'b1, 1'b0);
+    push_short(b, 1'b1, 1'b0);
+    push_short(b, 1'b0, 1'b1);
+    push_entry(ENTRY_GAP, 2);
+    push_short(a, 1'b0, 1'b1);
+    free_release(hold, 6);
+    run_sequence(1'b0);
+  endtask
+
+  // P3: one-beat codewords whose only word is drained right behind its final beat
+  task automatic sequence_p3(input int a, input bit single_first, input int hold);
+    int b;
+    b = 1 - a;
+    hold_release(hold);
+    if (single_first) begin
+      push_short(a, 1'b1, 1'b1);
+      push_short(b, 1'b1, 1'b0);
+      push_short(b, 1'b0, 1'b1);
+    end else begin
+      push_short(a, 1'b1, 1'b0);
+      push_short(a, 1'b0, 1'b1);
+      push_short(b, 1'b1, 1'b1);
+    end
+    free_release(hold, 3);
+    run_sequence(1'b1);
+  endtask
+
+  task automatic test_corners();
+    beat_t first_list[$];
+    int rows[$];
+    cg_force = 1'b0;
+    ready_pct = 100;
+    reset_dut(3);
+
+    // back-to-back drains: the second slot's last pass ends as the first slot's drain ends
+    for (int la = 4; la < 14; la++) begin
+      for (int nb = 1; nb < 5; nb++) begin
+        for (int tb = 1; tb < 4; tb++) begin
+          if (nb * tb < la) begin
+            gen.build_codeword(la % 2, la, 1, 0, INC_ANY, 0, 0);
+            push_built();
+            push_entry(ENTRY_GAP, la - nb * tb);
+            gen.build_codeword(1 - la % 2, nb, tb, 0, INC_ANY, 0, 0);
+            push_built();
+            run_sequence(1'b0);
+          end
+        end
+      end
+    end
+
+    // model-check counterexamples, as found and with slots, release and gating varied
+    for (int k = 0; k < 8; k++) begin
+      int hold;
+      hold = (k < 2) ? 10 : (k < 4) ? 0 : (k < 6) ? 3 : 20;
+      cg_force = 1'(k / 2);
+      sequence_p1(k % 2, hold);
+      sequence_p2(k % 2, hold);
+      sequence_p3(k % 2, 1'b1, hold);
+      sequence_p3(k % 2, 1'b0, hold);
+    end
+
+    // threshold 2 and 3 on both slots with every spacing of the later passes
+    for (int gap = 0; gap < 6; gap++) begin
+      push_short(0, 1'b1, 1'b0);
+      push_short(1, 1'b1, 1'b0);
+      if (gap > 0) begin
+        push_entry(ENTRY_GAP, gap);
+      end
+      push_short(0, 1'b0, 1'b0);
+      push_short(1, 1'b0, 1'b1);
+      if (gap > 0) begin
+        push_entry(ENTRY_GAP, gap);
+      end
+      push_short(0, 1'b0, 1'b1);
+      run_sequence(1'b0);
+    end
+
+    // later-pass beats before the length is known are dropped: after reset, on a fresh slot
+    // whose last codeword left a length behind, and inside a first pass
+    cg_force = 1'b0;
+    reset_dut(2);
+    push_later(0, 0, 1'b0);
+    push_later(1, 0, 1'b1);
+    push_later(0, 2, 1'b1);
+    push_later(1, 1, 1'b0);
+    run_sequence(1'b0);
+    for (int s = 0; s < 2; s++) begin
+      gen.build_codeword(s, 6, 2, 0, INC_ANY, 0, 0);
+      push_built();
+      run_sequence(1'b0);
+      push_later(s, 0, 1'b0);
+      push_later(s, 3, 1'b1);
+      push_later(s, 5, 1'b1);
+      run_sequence(1'b0);
+      push_row(s, 0, 1'b1, 1'b0, 1'b0);
+      push_row(s, 1, 1'b1, 1'b0, 1'b0);
+      push_later(s, 0, 1'b0);
+      push_later(s, 1, 1'b1);
+      push_row(s, 2, 1'b1, 1'b0, 1'b0);
+      push_later(s, 2, 1'b0);
+      push_row(s, 3, 1'b1, 1'b1, 1'b0);
+      push_later(s, 3, 1'b0);
+      for (int r = 0; r < 4; r++) begin
+        push_row(s, r, 1'b0, r == 3, r == 3);
+      end
+      run_sequence(1'b0);
+    end
+    gen.build_codeword(0, 3, 3, 0, INC_ANY, 0, 0);
+    for (int i = 0; i < 5; i++) begin
+      push_beat(gen.built[i]);
+    end
+    gen.built.delete();
+    gen.build_codeword(1, 2, 2, 0, INC_ANY, 0, 0);
+    for (int i = 0; i < 3; i++) begin
+      push_beat(gen.built[i]);
+    end
+    gen.built.delete();
+    push_entry(ENTRY_RESET, 2);
+    push_later(1, 0, 1'b1);
+    push_later(0, 0, 1'b0);
+    push_later(0, 1, 1'b1);
+    run_sequence(1'b0);
+
+    // ingress fill: rows of one bank pair make the head wait, and length errors between them
+    // show where the head has got to
+    for (int k = 0; k < 4; k++) begin
+      int s;
+      s = k % 2;
+      if (k < 2) begin
+        push_entry(ENTRY_READY, 0);
+      end
+      gen.build_codeword(s, 64, 1, 0, INC_ANY, 0, 0);
+      gen.built[gen.built.size() - 1].is_final = 1'b0;
+      push_built();
+      rows.delete();
+      for (int r = 0; r < 3; r++) begin
+        for (int w = k; w < 64; w += 4) begin
+          rows.push_back(w);
+          if (w % 12 == k) begin
+            rows.push_back(64 + w);
+          end
+        end
+      end
+      rows.push_back(1000 + 64 + k);
+      gen.build_rows(s, 64, rows, 1'b0, 1'b0, 0);
+      foreach (gen.built[i]) begin
+        gen.built[i].irregular = 1'b1;
+      end
+      push_built();
+      push_row(s, k, 1'b0, 1'b1, 1'b1);
+      push_entry(ENTRY_GAP, 60);
+      push_entry(ENTRY_READY, 100);
+      run_sequence(1'b0);
+    end
+
+    // both slots accumulating short codewords at full rate, interleaved
+    for (int k = 0; k < 40; k++) begin
+      gen.build_codeword(0, gen.rnd_range(1, 9), gen.rnd_range(2, 4), 0, INC_ANY, 15, 0);
+      first_list = gen.built;
+      gen.built.delete();
+      gen.build_codeword(1, gen.rnd_range(1, 9), gen.rnd_range(2, 4), 0, INC_ANY, 15, 0);
+      push_merged(first_list, gen.built, 50);
+      gen.built.delete();
+    end
+    run_script();
+    finish_traffic(2000);
+    $display("NOTE %0d beats dropped, %0d words drained, in_ready low in %0d cycles", drop_count,
+             word_count, in_ready_low_count);
+  endtask
+
   task automatic test_random();
     reset_dut(3);
     random_mode = 1'b1;
@@ -1484,11 +1745,13 @@ module rrm_merger_tb;
     ready_high_run = 1000;
     last_ready_low = -1000;
     last_in_ready_low = -1000;
+    in_ready_low_count = 0;
     last_irregular = -1000;
     last_read_accept = -1000;
     last_accept = -1000;
     gap_run = 0;
     strict_drain = 1'b0;
+    ready_strict = 1'b0;
     error_late_reported = 1'b0;
     random_mode = 1'b0;
     holding = 1'b0;
@@ -1548,6 +1811,7 @@ module rrm_merger_tb;
       "reset": max_cycles = 6000;
       "length_errors": max_cycles = 8000;
       "random": max_cycles = 150000;
+      "corners": max_cycles = 20000;
       default: max_cycles = 1000;
     endcase
 
@@ -1573,6 +1837,7 @@ module rrm_merger_tb;
       "reset": test_reset();
       "length_errors": test_length_errors();
       "random": test_random();
+      "corners": test_corners();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
