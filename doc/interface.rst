@@ -31,19 +31,20 @@ All ports are on ``VDD``. Port edges follow the floorplan in the plan.
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-============== === ===== ===========================================================
-Port           Dir Width Function
-============== === ===== ===========================================================
-``clk``        in  1     core clock, 1.0 ns (10 ns in scan shift)
-``axi_aclk``   in  1     register clock, ``clk`` divided by two outside the block, rising
-                         edges aligned with every second rising edge of ``clk``
-``rst_n``      in  1     core reset, active low, asynchronous to the block
-``axi_aresetn`` in 1     register reset, active low, asynchronous to the block
-``scan_en``    in  1     scan shift enable
-``scan_mode``  in  1     test mode, held high for the whole of scan test
-``scan_in``    in  20    chain inputs, ``[2i]`` and ``[2i+1]`` for ``u_merger_i``, ``[19:16]`` for the top
-``scan_out``   out 20    chain outputs, same numbering
-============== === ===== ===========================================================
+================= === ===== ============================================================
+Port              Dir Width Function
+================= === ===== ============================================================
+``clk``           in  1     core clock, 1.0 ns (10 ns in scan shift)
+``axi_aclk``      in  1     register clock, ``clk`` divided by two outside the block,
+                            rising edges aligned with every second rising edge of ``clk``
+``rst_n``         in  1     core reset, active low, asynchronous to the block
+``axi_aresetn``   in  1     register reset, active low, asynchronous to the block
+``scan_en``       in  1     scan shift enable
+``scan_mode``     in  1     test mode, held high for the whole of scan test
+``scan_in``       in  20    chain inputs, ``[2i]`` and ``[2i+1]`` for ``u_merger_i``,
+                            ``[19:16]`` for the top
+``scan_out``      out 20    chain outputs, same numbering
+================= === ===== ============================================================
 
 Channel ingress (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -227,8 +227,8 @@ BUF_DEPTH Cells at synthesis
 12        24,264
 ========= =====================
 
-At depth 7 the placed partition holds 19,344 standard cells besides its SRAMs, taps and end caps
-(run ``merger-place-d7`` in the run table), and depth 6 would come to about 18,300, so ``BUF_DEPTH``
+At depth 7 the placed partition holds 19,227 standard cells besides its SRAMs, taps and end caps
+(run ``merger-place-5`` in the run table), and depth 6 would come to about 18,300, so ``BUF_DEPTH``
 is 7. The planned 19,000 cells per instance therefore stands, within 2%.
 
 Burst tolerance follows from the depth:

@@ -89,6 +89,31 @@ Start                                               End                         
 ``u_release_fifo.head_word[47]``                     ``rel_data[47]`` (250 ps budget)      +514.2 ps
 =================================================== ===================================== =========
 
+Run 5: the store write enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL now writes the store entry at ``write_ptr`` on every push, and only the pointer and the
+count follow ``head_from_input``. The beat that goes straight to the head writes an entry that is
+empty and stays unclaimed, so nothing changes at the ports (all twelve bench runs pass). The issue
+decision left the 318 load enables, and the worst path moved to the release buffer, from the
+``rel_ready`` budget::
+
+   250.0   rel_ready (in), input external delay
+   559.6   place2031/Y (BUFx2_ASAP7_75t_L)      fanout 16
+   805.2   u_release_fifo.store[3][22]$_DFFE_PP_/SI
+   970.0   data required time
+   worst slack max 137.8
+
+====== ========================= ========= ============== =============
+Run    Worst path                WNS (ps)  Placed cells   SLVT
+====== ========================= ========= ============== =============
+4      issue -> store enables    +64.0     19,344         1,517 (7.8%)
+5      rel_ready -> store SI     +137.8    19,227         1,070 (5.6%)
+====== ========================= ========= ============== =============
+
+The path ends on the SI pin, which the scan swap ties to the flop's own D until the chains are
+stitched, so it is the D path seen twice.
+
 Flow checks
 -----------
 

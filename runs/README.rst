@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is setup at SS (0.63 V, 100 C) with 5%
+derates, 10% on the SRAM, the locked uncertainties and ideal clocks, so every figure before the
+clock tree is an estimate. Cells are placed standard cells without SRAMs, partitions, taps and end
+caps. Hold, overflow and DRC stay empty until the stage that measures them has run.
+
+================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
+Run               Level      Commit     Stage      WNS (ps)   TNS    Hold     Ovfl  DRC     Cells / utilization
+================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
+merger-synth-4    rrm_merger 1497874    synthesis                                           16,368 (BUF_DEPTH 4)
+merger-synth-6    rrm_merger 1497874    synthesis                                           18,246 (BUF_DEPTH 6)
+merger-synth-7    rrm_merger 1497874    synthesis                                           19,311 (BUF_DEPTH 7)
+merger-synth-8    rrm_merger 1497874*   synthesis                                           20,501 (BUF_DEPTH 8)
+merger-synth-12   rrm_merger 1497874    synthesis                                           24,264 (BUF_DEPTH 12)
+merger-place-1    rrm_merger 1497874*   placement  +14.2      0                             not kept, 52.7%
+merger-place-2    rrm_merger 1497874*   placement  +130.7     0                             20,379, 53.6%
+merger-place-3    rrm_merger 1497874*   placement  +12.8      0                             19,344, 53.7%
+merger-place-4    rrm_merger 9ff1dfc    placement  +64.0      0                             19,344, 53.7%
+merger-place-5    rrm_merger dbe5f11    placement  +137.8     0                             19,227, 53.7%
+================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
+
+Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build
+folders. A commit marked * is the RTL of that commit (with its default of 8 for the runs at depth 8)
+and earlier drafts of the flow scripts that were committed in 9ff1dfc.
+
+Records:
+
+- ``merger_synthesis.rst``: first cell counts and the choice of ``BUF_DEPTH``.
+- ``merger_placement.rst``: the partition's outline, scan enable, repair margin and store enable.
+- ``merger_check_floorplan.rst``: the floorplan and scan check, with its known-bad case.
