@@ -39,9 +39,11 @@ module rrm_slot_alloc (
   reg         ready_q;
   reg         gnt_valid_q;
   reg  [3:0]  gnt_id_q;
+  reg  [3:0]  gnt_passes_q;
 
   wire        accept;
   wire [15:0] busy;
+  wire [15:0] taken;            // busy, or granted in the last cycle
   wire [15:0] eligible;
   wire [15:0] freed;
   wire [15:0] grant_onehot;
@@ -66,13 +68,16 @@ module rrm_slot_alloc (
   genvar      gen_a;
   genvar      gen_b;
 
+  // A grant is written into the slot state one cycle after the request is taken, so the request
+  // port's input only reaches the grant registers. Until then the granted slot counts as taken.
   assign busy     = accum_q | drain_q;
+  assign taken    = busy | grant_onehot;
   assign accept   = slot_req_valid & slot_req_ready;
 
   // ELIGIBLE SLOTS
   generate
     for (gen_a = 0; gen_a < 16; gen_a = gen_a + 1) begin : g_eligible
-      assign eligible[gen_a] = ~busy[gen_a] & (quiet_q[12*gen_a +: 12] == 12'd0);
+      assign eligible[gen_a] = ~taken[gen_a] & (quiet_q[12*gen_a +: 12] == 12'd0);
     end
   endgenerate
 
@@ -107,7 +112,7 @@ module rrm_slot_alloc (
     idle_found = 1'b0;
     idle_id    = 4'd0;
     for (inst = 7; inst >= 0; inst = inst - 1) begin
-      if (!busy[2*inst] && !busy[2*inst+1] && (eligible[2*inst] || eligible[2*inst+1])) begin
+      if (!taken[2*inst] && !taken[2*inst+1] && (eligible[2*inst] || eligible[2*inst+1])) begin
         idle_found = 1'b1;
         idle_id    = {inst[2:0], ~eligible[2*inst]};
       end
@@ -126,7 +131,7 @@ module rrm_slot_alloc (
     end
   end
 
-  assign grant_onehot = accept ? (16'd1 << pick_id) : 16'd0;
+  assign grant_onehot = gnt_valid_q ? (16'd1 << gnt_id_q) : 16'd0;
 
   // NEXT SLOT STATE
   always @(*) begin
@@ -179,10 +184,10 @@ module rrm_slot_alloc (
             quiet_q[12*gen_a +: 12] <= quiet_q[12*gen_a +: 12] - 12'd1;
           end
           if (grant_onehot[gen_a]) begin
-            threshold_q[4*gen_a +: 4] <= slot_req_passes;
+            threshold_q[4*gen_a +: 4] <= gnt_passes_q;
             count_q[4*gen_a +: 4]     <= 4'd0;
             slot_first[gen_a]         <= 1'b1;
-            slot_final[gen_a]         <= (slot_req_passes == 4'd0);
+            slot_final[gen_a]         <= (gnt_passes_q == 4'd0);
           end else if (pass_hit[gen_a]) begin
             count_q[4*gen_a +: 4]     <= count_q[4*gen_a +: 4] + 4'd1;
             slot_first[gen_a]         <= 1'b0;
@@ -211,16 +216,29 @@ module rrm_slot_alloc (
   endgenerate
 
   // REQUEST PORT
+  // The slot taken now is eligible next cycle too, so a request taken now leaves a slot for the
+  // next one only if two are eligible.
+  reg  [4:0]  eligible_count;
+  integer     count_index;
+
+  always @(*) begin
+    eligible_count = 5'd0;
+    for (count_index = 0; count_index < 16; count_index = count_index + 1) begin
+      eligible_count = eligible_count + {4'd0, eligible_next[count_index]};
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       ready_q     <= grant_en;
       gnt_valid_q <= 1'b0;
       gnt_id_q    <= 4'd0;
     end else begin
-      ready_q     <= grant_en & (|eligible_next);
+      ready_q     <= grant_en & (accept ? (eligible_count >= 5'd2) : (eligible_count != 5'd0));
       gnt_valid_q <= accept;
       if (accept) begin
-        gnt_id_q <= pick_id;
+        gnt_id_q     <= pick_id;
+        gnt_passes_q <= slot_req_passes;
       end
     end
   end
@@ -229,7 +247,7 @@ module rrm_slot_alloc (
   assign slot_gnt_valid = gnt_valid_q & port_open;
   assign slot_gnt_id    = gnt_id_q;
 
-  assign slot_busy  = busy;
+  assign slot_busy  = taken;
   assign slot_accum = accum_q;
 
 endmodule
