@@ -25,8 +25,23 @@ function:
 model:
 	bash model/murphi/run.sh
 
+# TOP FLOORPLAN CHECK
+.PHONY: top-check check-cases
+
+top-check: build/rrm_top/2_floorplan.odb
+	openroad -no_init -no_splash -exit scripts/check_top_floorplan.tcl
+
+# Each own check must fail on its known-bad case.
+check-cases: build/rrm_merger/5_place.odb build/rrm_top/2_floorplan.odb
+	mkdir -p build/ci
+	! MERGER_CHECK_CASE=tests/cases/merger_bad_floorplan.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/ci/merger_bad_floorplan.log 2>&1
+	grep -q "check_floorplan: 3 failures" build/ci/merger_bad_floorplan.log
+	! TOP_CHECK_CASE=tests/cases/top_bad_floorplan.tcl openroad -no_init -no_splash -exit scripts/check_top_floorplan.tcl > build/ci/top_bad_floorplan.log 2>&1
+	grep -q "check_top_floorplan: 3 failures" build/ci/top_bad_floorplan.log
+	bash tests/check_clamps_test.sh build/rrm_top/1_synth.v
+
 # CONTINUOUS INTEGRATION
-ci: function merger-place merger-check merger-early merger-views top-early
+ci: function merger-place merger-check merger-early merger-views top-early top-floorplan top-check check-cases
 
 # SIGN-OFF
 signoff:

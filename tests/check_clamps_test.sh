@@ -77,8 +77,8 @@ EOF
 
 # CHECKS
 expect good 0 "PASS every instance output" "$netlist"
-expect bypass 1 "FAIL .*u_merger/rel_data\[58\] reaches" "$work/bypass.v"
-expect tied 1 "FAIL .*u_merger/rel_data\[58\] reaches .*whose other input is not the isolation net" "$work/tied.v"
+expect bypass 1 "FAIL .*u_merger_[0-7]/rel_data\[58\] reaches" "$work/bypass.v"
+expect tied 1 "FAIL .*u_merger_[0-7]/rel_data\[58\] reaches .*whose other input is not the isolation net" "$work/tied.v"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
