@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 THREADS ?= 4
 SIGNOFF := signoff
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: all ci model bench function signoff clean-ci
 
