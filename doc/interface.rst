@@ -286,7 +286,7 @@ Port           Dir Width Function
 ``scan_en``    in  1     scan shift enable, test enable of every clock gate
 ``scan_mode``  in  1     test mode
 ``scan_in``    in  2     chain inputs
-``scan_out``   out 2     chain outputs (tied low until the chains are stitched)
+``scan_out``   out 2     chain outputs, not specified outside scan shift
 ``in_valid``   in  1     beat valid
 ``in_ready``   out 1     beat accepted, from a flop
 ``in_data``    in  32    hard bits

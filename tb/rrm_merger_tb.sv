@@ -683,9 +683,6 @@ module rrm_merger_tb;
     if (!reset_acted) begin
       return;
     end
-    if (scan_out !== 2'b00) begin
-      fail($sformatf("scan_out %b, expected tied low", scan_out));
-    end
     if (!rst_prev1) begin
       if (!rst_prev2) begin
         if (in_ready !== 1'b0) begin
