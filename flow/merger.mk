@@ -96,12 +96,14 @@ $(MERGER_BUILD)/5_place.odb: $(MERGER_BUILD)/4_scan.odb $(MERGER_STAMPS)/place
 	$(call merger_run,flow/scripts/merger_place.tcl,,5_place)
 
 # One session a corner: with both loaded, the fast view gets the slow clock-to-output.
-merger-views: $(MERGER_BUILD)/views/rrm_merger.lef $(MERGER_BUILD)/views/rrm_merger_ss.lib $(MERGER_BUILD)/views/rrm_merger_ff.lib
+merger-views: $(MERGER_BUILD)/views/rrm_merger.lef $(MERGER_BUILD)/views/rrm_merger_ss.lib $(MERGER_BUILD)/views/rrm_merger_tt.lib $(MERGER_BUILD)/views/rrm_merger_ff.lib
 $(MERGER_BUILD)/views/rrm_merger.lef: $(MERGER_BUILD)/views/rrm_merger_ss.lib
 $(MERGER_BUILD)/views/rrm_merger_ss.lib: $(MERGER_BUILD)/5_place.odb $(MERGER_STAMPS)/views
 	$(call merger_run,flow/scripts/merger_views.tcl,MERGER_CORNER=SS,views_ss)
 $(MERGER_BUILD)/views/rrm_merger_ff.lib: $(MERGER_BUILD)/5_place.odb $(MERGER_STAMPS)/views
 	$(call merger_run,flow/scripts/merger_views.tcl,MERGER_CORNER=FF,views_ff)
+$(MERGER_BUILD)/views/rrm_merger_tt.lib: $(MERGER_BUILD)/5_place.odb $(MERGER_STAMPS)/views
+	$(call merger_run,flow/scripts/merger_views.tcl,MERGER_CORNER=TT,views_tt)
 
 merger-early: $(MERGER_BUILD)/5_place.odb
 	@test -f signoff/rrm_merger.toml || { echo "merger-early: signoff/rrm_merger.toml is missing"; exit 1; }
@@ -109,3 +111,100 @@ merger-early: $(MERGER_BUILD)/5_place.odb
 
 merger-check: $(MERGER_BUILD)/5_place.odb
 	MERGER_BUILD=$(MERGER_BUILD) $(MERGER_OPENROAD) scripts/check_floorplan.tcl
+
+# BACK END
+# Stitching to GDS, the final views and the whole sign-off run, on 8 threads. These stages load
+# SS and FF together through merger_corners.tcl.
+MERGER_BACKEND_THREADS = 8
+MERGER_BACKEND_OPENROAD = openroad -no_init -no_splash -threads $(MERGER_BACKEND_THREADS) -exit
+MERGER_CORNERS = flow/scripts/merger_corners.tcl $(MERGER_SETUP)
+MERGER_LAYOUT = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+define merger_backend_run
+	@mkdir -p $(MERGER_LOGS)
+	rm -f $@
+	$(2) MERGER_BUILD=$(MERGER_BUILD) $(MERGER_BACKEND_OPENROAD) $(1) > $(MERGER_LOGS)/$(3).log 2>&1 || { tail -30 $(MERGER_LOGS)/$(3).log; exit 1; }
+endef
+
+$(MERGER_STAMPS)/stitch: merger-force
+	$(call merger_stamp,flow/scripts/merger_stitch.tcl $(MERGER_SETUP) $(MERGER_SDC))
+
+$(MERGER_STAMPS)/cts: merger-force
+	$(call merger_stamp,flow/scripts/merger_cts.tcl $(MERGER_CORNERS) $(MERGER_SDC))
+
+$(MERGER_STAMPS)/route: merger-force
+	$(call merger_stamp,flow/scripts/merger_route.tcl $(MERGER_CORNERS) $(MERGER_SDC))
+
+$(MERGER_STAMPS)/eco: merger-force
+	$(call merger_stamp,flow/scripts/merger_eco.tcl $(MERGER_CORNERS) $(MERGER_SDC))
+
+$(MERGER_STAMPS)/final: merger-force
+	$(call merger_stamp,flow/scripts/merger_final.tcl $(MERGER_CORNERS) $(MERGER_SDC))
+
+$(MERGER_STAMPS)/gds: merger-force
+	$(call merger_stamp,$(MERGER_LAYOUT),$(MERGER_DONT_USE))
+
+$(MERGER_STAMPS)/final_views: merger-force
+	$(call merger_stamp,flow/scripts/merger_final_views.tcl $(MERGER_SETUP) $(MERGER_SDC))
+
+$(MERGER_STAMPS)/scan_sim: merger-force
+	$(call merger_stamp,tests/scan/merger_scan_shift.sh tests/scan/merger_scan_tb.sv)
+
+.PHONY: merger-stitch merger-cts merger-route merger-eco merger-final merger-gds merger-final-views merger-signoff merger-scan-sim
+
+merger-stitch: $(MERGER_BUILD)/5_1_stitch.odb
+$(MERGER_BUILD)/5_1_stitch.odb: $(MERGER_BUILD)/5_place.odb $(MERGER_STAMPS)/stitch
+	$(call merger_backend_run,flow/scripts/merger_stitch.tcl,,5_1_stitch)
+
+merger-cts: $(MERGER_BUILD)/5_2_cts.odb
+$(MERGER_BUILD)/5_2_cts.odb: $(MERGER_BUILD)/5_1_stitch.odb $(MERGER_STAMPS)/cts
+	$(call merger_backend_run,flow/scripts/merger_cts.tcl,,5_2_cts)
+
+merger-route: $(MERGER_BUILD)/5_3_route.odb
+$(MERGER_BUILD)/5_3_route.odb: $(MERGER_BUILD)/5_2_cts.odb $(MERGER_STAMPS)/route
+	$(call merger_backend_run,flow/scripts/merger_route.tcl,,5_3_route)
+
+merger-eco: $(MERGER_BUILD)/5_4_eco.odb
+$(MERGER_BUILD)/5_4_eco.odb: $(MERGER_BUILD)/5_3_route.odb $(MERGER_STAMPS)/eco
+	$(call merger_backend_run,flow/scripts/merger_eco.tcl,,5_4_eco)
+
+# The final stage writes the database, the DEF that the GDS is streamed from, the netlist and
+# one SPEF a corner.
+merger-final: $(MERGER_BUILD)/6_final.odb
+$(MERGER_BUILD)/6_final.def $(MERGER_BUILD)/6_final.v: $(MERGER_BUILD)/6_final.odb
+$(MERGER_BUILD)/6_final.odb: $(MERGER_BUILD)/5_4_eco.odb $(MERGER_STAMPS)/final
+	$(call merger_backend_run,flow/scripts/merger_final.tcl,,6_final)
+
+# KLayout reads the LEF paths of the .lyt relative to the DEF's folder, so the layer file is
+# written beside the DEF. Streamed from elsewhere, the GDS would lose its vias with a warning.
+merger-gds: $(MERGER_BUILD)/6_final.gds
+$(MERGER_BUILD)/6_final.gds: $(MERGER_BUILD)/6_final.def $(MERGER_STAMPS)/gds
+	@mkdir -p $(MERGER_LOGS)
+	rm -f $@
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(MERGER_LAYOUT) \
+	  --output $(MERGER_BUILD)/6_final.lyt --reference-dir $(MERGER_BUILD) \
+	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rrm_merger -rd in_def=$(MERGER_BUILD)/6_final.def \
+	  -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file="" -rd out_file=$@.new \
+	  -rd tech_file=$(MERGER_BUILD)/6_final.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(MERGER_LOGS)/6_gds.log 2>&1 || { tail -30 $(MERGER_LOGS)/6_gds.log; exit 1; }
+	! grep -i -E 'warn|error' $(MERGER_LOGS)/6_gds.log | grep -v -E 'GDS_ALLOW_EMPTY|DEF UNITS does not match'
+	mv $@.new $@
+
+# One session a corner, as for the placed views. The SS session also writes the abstract and the
+# netlist.
+merger-final-views: $(MERGER_BUILD)/final_views/rrm_merger.lef $(MERGER_BUILD)/final_views/rrm_merger_ss.lib $(MERGER_BUILD)/final_views/rrm_merger_ff.lib
+$(MERGER_BUILD)/final_views/rrm_merger.lef: $(MERGER_BUILD)/final_views/rrm_merger_ss.lib
+$(MERGER_BUILD)/final_views/rrm_merger_ss.lib: $(MERGER_BUILD)/6_final.odb $(MERGER_STAMPS)/final_views
+	$(call merger_backend_run,flow/scripts/merger_final_views.tcl,MERGER_CORNER=SS,final_views_ss)
+$(MERGER_BUILD)/final_views/rrm_merger_ff.lib: $(MERGER_BUILD)/6_final.odb $(MERGER_STAMPS)/final_views
+	$(call merger_backend_run,flow/scripts/merger_final_views.tcl,MERGER_CORNER=FF,final_views_ff)
+
+merger-scan-sim: $(MERGER_BUILD)/6_final.v $(MERGER_STAMPS)/scan_sim
+	bash tests/scan/merger_scan_shift.sh $(MERGER_BUILD)/6_final.v
+
+merger-signoff: $(MERGER_BUILD)/6_final.odb $(MERGER_BUILD)/6_final.gds
+	signoff run signoff/rrm_merger.toml -j $(MERGER_BACKEND_THREADS) --out build/signoff/rrm_merger

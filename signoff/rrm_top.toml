@@ -24,7 +24,7 @@ sdc = ["constraints/rrm_top_scan_shift.sdc"]
 name = "rrm_merger"
 lef = "build/rrm_merger/views/rrm_merger.lef"
 gds = "build/rrm_merger/6_final.gds"
-lib = { slow = "build/rrm_merger/views/rrm_merger_ss.lib", fast = "build/rrm_merger/views/rrm_merger_ff.lib" }
+lib = { slow = "build/rrm_merger/views/rrm_merger_ss.lib", typical = "build/rrm_merger/views/rrm_merger_tt.lib", fast = "build/rrm_merger/views/rrm_merger_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,71 @@
+source flow/scripts/top_setup.tcl
+load_top_db $build/5_place.odb
+read_top_sdc
+set reports $build/reports
+
+# ROUTING LAYERS
+# Signals route on M2 to M7, clocks from M4. M8 and M9 carry only power.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL ROUTE
+# Congestion is allowed here so that its report and picture are written. The stage still fails
+# on any overflow at the end.
+tee -variable route_log [list global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $reports/6_groute_congestion.rpt -verbose]
+estimate_parasitics -global_routing
+report_top_timing 6_groute_before_repair
+
+# REPAIR ON ROUTED PARASITICS
+# A net that leaves the spine over an instance can only use M7 there, so routed nets come out
+# longer and more resistive than the placement estimate. The design is repaired against the
+# routed parasitics and the changed nets are routed again.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Timing repair on routed parasitics is capped at 300 iterations. Without a cap it made no
+# progress past its first pass in 20 minutes on this design.
+repair_timing -setup -repair_tns 100 -max_iterations 300
+global_route -start_incremental
+detailed_placement
+tee -variable repaired_log [list global_route -end_incremental -verbose \
+  -congestion_report_file $reports/6_groute_congestion_repaired.rpt]
+append route_log $repaired_log
+check_placement -verbose
+
+# REPORTS
+# The overflow is the last total that global routing printed.
+set overflow ""
+foreach {line figure} [regexp -all -inline -line {^Total\s.*/\s*(\d+)\s*$} $route_log] {
+  set overflow $figure
+}
+if {$overflow eq ""} {
+  error "global route reported no overflow figure"
+}
+estimate_parasitics -global_routing
+report_top_timing 6_groute
+set summary [open $reports/6_groute_wns.rpt a]
+puts $summary "global route overflow $overflow"
+close $summary
+
+write_db $build/6_groute.odb
+
+# PICTURES
+# The placed top with its cells, and the routing congestion over it.
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Detailed view" visible true
+save_image -area $area -width 800 $reports/6_groute_placement.png
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+save_image -area $area -width 800 $reports/6_groute_congestion.png
+
+if {$overflow > 0} {
+  error "global route leaves $overflow overflows"
+}
