@@ -41,7 +41,13 @@ check-cases: build/rrm_merger/5_place.odb build/rrm_top/2_floorplan.odb
 	bash tests/check_clamps_test.sh build/rrm_top/1_synth.v
 
 # CONTINUOUS INTEGRATION
-ci: function merger-place merger-check merger-early merger-views top-early top-floorplan top-check check-cases
+CI_STAGES = function merger-place merger-check merger-early merger-views top-early top-floorplan top-check check-cases
+
+.PHONY: print-ci-stages
+print-ci-stages:
+	@echo $(CI_STAGES)
+
+ci: $(CI_STAGES)
 
 # SIGN-OFF
 signoff:
