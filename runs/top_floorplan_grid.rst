@@ -86,7 +86,22 @@ a bump, spread over the bump's whole pad. Each instance is loaded at 1.25 W/mm2 
 at the slow corner with every clock running and an input toggle rate of 0.2. Drop is counted
 against 0.63 V. M8 and M9 take 0.4 ohm a square, as sign-off's drop check does.
 
-DROP_TABLE
+On the placed top of run 3 (``build/rrm_top/reports/grid_early.rpt``):
+
+=========== ====== =========== ========= ====================
+Net         Bumps  Worst (mV)  Worst (%) At 1.25 x peak (%)
+=========== ====== =========== ========= ====================
+VDD         12     40.10       6.37      7.96
+VDD_SW      24     4.26        0.68      0.85
+VSS         36     5.06        0.80      1.00
+=========== ====== =========== ========= ====================
+
+VDD_SW and VSS are well inside the top's share. VDD is not: it misses 2.1% by a factor of three,
+although the top's cells draw only 12.7 mW. All 4,074 cell pins below 0.61 V are in the south
+border, where the placer put channel registers next to their pins (``g_channel[4]`` at 0.590 V,
+y = 6.2 um). The border has no bump, and its VDD comes from the spine over the ring and the few
+straps of the channels. Keeping the top's logic in the spine, as the plan intends, is the fix in
+view (see the placement record). It has not been run through yet.
 
 The limit for the top is 2.1% at the peak workload, the top's share of the 3% at 1.25 times
 peak. These figures rest on an estimated instance power and the abstract's M6 pins, not on the

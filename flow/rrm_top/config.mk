@@ -7,25 +7,26 @@ export TOP_RTL_DIR ?= $(PROJECT_ROOT)/rtl
 export TOP_MERGER_VIEWS ?= $(PROJECT_ROOT)/build/rrm_merger/views
 
 # SOURCES
-# Every RTL file is read. rrm_merger and the SRAM below it are cells of the Liberty views, so
-# the merger's own units are left unused and dropped.
+# Every RTL file is read. rrm_merger is a cell of its Liberty view, which is read ahead of the
+# RTL, so the merger's own units are left unused and dropped.
 export VERILOG_FILES = $(sort $(wildcard $(TOP_RTL_DIR)/*.v))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/rrm_top_func.sdc
 
 # PARTITION VIEWS
 export ADDITIONAL_LEFS = $(TOP_MERGER_VIEWS)/rrm_merger.lef
 export ADDITIONAL_LIBS = $(TOP_MERGER_VIEWS)/rrm_merger_ss.lib
-export SYNTH_BLACKBOXES = rrm_merger
 
 # LIBRARIES
 # Mapped at the slow corner, where the clock is closed. LVT comes first, so flops and clock
-# buffers are LVT. SLVT is left out: with it the map put 29% of the top's cells on SLVT, over
-# the 25% limit, and grew the count from 30,000 to 40,500 for no path that needed it.
+# buffers are LVT. SLVT is left out of the map because with it 29% of the top's cells came out
+# SLVT, over the 25% limit, and the count grew from 30,000 to 40,500. Timing repair in the
+# OpenROAD stages may still swap critical cells to SLVT.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 
 # SYNTHESIS
-# The stock half and full adder map gave slower counters than one timing-driven ABC pass.
+# As the kit's notes advise for large ASAP7 designs, the adder map is empty and -noabc leaves
+# one timing-driven ABC pass to map the whole netlist.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0

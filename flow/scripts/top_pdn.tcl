@@ -26,7 +26,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 # Straps on M7 to M9 come in power and ground pairs on one 10 um pitch over the whole die, so a
 # VSS strap keeps its track from region to region and its pieces can be joined.
 set pitch 10.0
-set upper_width {M7 0.544 M8 1.6 M9 1.6}
 set die [[ord::get_db_block] getDieArea]
 proc track_offset {origin first} {
   global pitch
