@@ -408,6 +408,8 @@ The die stays 2:1, so with the 12 um channels, the 68 um spine and the 10 um bor
 width ``w`` and height ``h`` obey ``w = h + 30 um``. The first cut of 133 um by 103 um (13,700 um2)
 holds the SRAMs and about 1,780 um2 of cells at 54%. The outline is set again from the first placed
 cell area with the same rule, ``w * h = (5,618 um2 + cell area) / 0.54``, and the die follows.
+At ``BUF_DEPTH`` 7 the rule gives a partition of 141.6 um by 111.8 um (run ``merger-place-5``)
+and a die of 622.4 um by 311.6 um with 11.96 um channels (run ``top-place-3``).
 
 Inside the instance, the SRAMs stand in two rows of four in the outer 84 um, with their pins (one
 42 um edge, M4) facing the pair's logic column. The two SRAMs of a pair are mirrored about a logic column that holds

@@ -11,15 +11,61 @@ isolation clamps, on the always-on rail `VDD`. Eight copies of the hardened part
 (`u_merger_0` to `u_merger_7`) sit on the switched rail `VDD_SW`, each with two codeword slots in
 eight 256x64 SRAMs and a read-add-write pipeline that takes one beat per cycle.
 
-LAYOUT_PICTURE
+![The placed top: eight partitions in two rows with the spine between them (run top-place-3)](runs/top_placement.png)
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures at SS (0.63 V, 100 C) before the clock tree are estimates with ideal clocks. "Run" names a
+row of the run table in `runs/README.rst`; bench figures come from `make function` at the commit
+given.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition placed WNS +137.8 ps; top +1.5 ps | merger-place-5, top-place-3 |
+| Throughput | 1,000 beats per kilocycle per instance | 1,000 (partition workload), 1,000 (top workload, 8 instances) | bench, f370cb8 |
+| Latency, last beat to decoder | at most 12 cycles | 10 (worst of N = 1, 2, 3, 4, 5, 512) | bench `+test=latency`, f370cb8 |
+| Instance utilization | 54% | 53.7% placed | merger-place-5 |
+| Channels between instances | at most 12 um | 11.964 um | top-place-3 |
+| Die | 2:1 | 622.352 x 311.560 um (1.998) | top-place-3 |
+| Cells | about 169,000 placed (8 x 19,000 + 17,000) | 8 x 19,227 + 37,465 = 191,281 | merger-place-5, top-place-3 |
+| SLVT | at most 25% of cells | partition 5.6%, top 1.2% | merger-place-5, top-place-3 |
+| Static IR at 1.25 x peak | 3% per rail (0.3% partition, 2.1% top) | not yet measured at sign-off; early estimates in the run records | |
+| Idle standard-cell power | at most 15% of full load | not yet measured | |
+| Timing in every mode, both corners | closed | not yet run: no clock tree, routing or extraction | |
 
 ## Status
 
-STATUS_TEXT
+The design is not signed off. Both levels are at full size and placed on their designed
+floorplans; the partition is carried further, to GDS, in the run record named below, and no whole
+`signoff run` has passed at either level.
+
+Closed:
+
+- The specification (`doc/plan.rst`, `doc/interface.rst`), the review table for R1 to R15
+  (`doc/design_review.rst`), the power sequence (`doc/power_sequence.rst`) and the UPF.
+- Murphi models of the slot protocol and the read-add-write pipeline (`make model`), whose
+  counterexamples are bench cases now (`doc/model_check.rst`).
+- RTL of both levels, the reference model and self-checking benches. At both levels signoff's
+  lock, design, bench, coverage and mutant checks pass in CI.
+- Constraints of every mode at both levels. `signoff run --early` passes its sdc, constrained and
+  exceptions checks at both levels, and the tap rule on the placed partition.
+- Placement at SS with scan flops, clock gates, 5% derates and the locked uncertainties: the
+  partition +137.8 ps, the top +1.5 ps (ideal clocks). Global route of the top has no overflow.
+- Our own checks, each seen to fail on a bad input: the floorplan and scan check of each level,
+  the clamp check on the top netlist and the four-state simulation (`tests/fourstate/run.sh`,
+  20 passed).
+
+Open, with figures in `signoff/pending` and `runs/`:
+
+- The cell count is off the estimate. The partition meets it at `BUF_DEPTH` 7 (19,227 placed
+  cells against 19,000), but the top places 37,465 cells against 17,000, because its two-entry
+  buffers hold about 5,600 data bits and its crossbar and clamps come to about 9,000 cells. The
+  design holds 191,281 placed cells against about 169,000.
+- The top's global route has no overflow, but on routed parasitics its channel request loops miss
+  by 449 ps after repair, and its early grid analysis drops 6.37% on `VDD` against a 2.1% share.
+  Both come from channel registers that the placer put in the south border rather than the spine.
+- Clock trees, routing, GDS and the whole sign-off in every mode, with flat timing, IR, idle power
+  and the SLVT share: BACKEND_TEXT
 
 ## Using the repository
 
