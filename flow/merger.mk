@@ -188,11 +188,11 @@ $(MERGER_BUILD)/6_final.gds: $(MERGER_BUILD)/6_final.def $(MERGER_STAMPS)/gds
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rrm_merger -rd in_def=$(MERGER_BUILD)/6_final.def \
 	  -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	  -rd seal_file="" -rd out_file=$@.new \
+	  -rd seal_file="" -rd out_file=$(MERGER_BUILD)/6_final.new.gds \
 	  -rd tech_file=$(MERGER_BUILD)/6_final.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(MERGER_LOGS)/6_gds.log 2>&1 || { tail -30 $(MERGER_LOGS)/6_gds.log; exit 1; }
 	! grep -i -E 'warn|error' $(MERGER_LOGS)/6_gds.log | grep -v -E 'GDS_ALLOW_EMPTY|DEF UNITS does not match'
-	mv $@.new $@
+	mv $(MERGER_BUILD)/6_final.new.gds $@
 
 # One session a corner, as for the placed views. The SS session also writes the abstract and the
 # netlist.
@@ -203,8 +203,12 @@ $(MERGER_BUILD)/final_views/rrm_merger_ss.lib: $(MERGER_BUILD)/6_final.odb $(MER
 $(MERGER_BUILD)/final_views/rrm_merger_ff.lib: $(MERGER_BUILD)/6_final.odb $(MERGER_STAMPS)/final_views
 	$(call merger_backend_run,flow/scripts/merger_final_views.tcl,MERGER_CORNER=FF,final_views_ff)
 
+# The known-bad case ties one SI pin low in a copy of the netlist and must fail.
 merger-scan-sim: $(MERGER_BUILD)/6_final.v $(MERGER_STAMPS)/scan_sim
+	@mkdir -p $(MERGER_LOGS)
 	bash tests/scan/merger_scan_shift.sh $(MERGER_BUILD)/6_final.v
+	! bash tests/scan/merger_scan_shift.sh $(MERGER_BUILD)/6_final.v --broken > $(MERGER_LOGS)/scan_sim_broken.log 2>&1
+	grep -q '^SCAN FAIL' $(MERGER_LOGS)/scan_sim_broken.log
 
 merger-signoff: $(MERGER_BUILD)/6_final.odb $(MERGER_BUILD)/6_final.gds
 	signoff run signoff/rrm_merger.toml -j $(MERGER_BACKEND_THREADS) --out build/signoff/rrm_merger
