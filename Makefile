@@ -50,7 +50,12 @@ print-ci-stages:
 ci: $(CI_STAGES)
 
 # SIGN-OFF
+# The partition runs from a clean checkout to GDS and its whole sign-off. The top stops at global
+# route, so its whole run, the flat timing and the idle power script are not run yet.
 signoff:
-	@echo "make signoff: the flow ends at placement, so no routed database or GDS exists yet."
-	@echo "It runs the function checks and the early checks of both levels, and no whole signoff run."
 	$(MAKE) ci
+	$(MAKE) merger-gds merger-scan-sim merger-final-views
+	bash tests/fourstate/run.sh
+	$(MAKE) top-groute top-grid
+	@echo "make signoff: the top has no clock tree, routing, GDS or whole signoff run yet."
+	$(MAKE) merger-signoff

@@ -19,6 +19,7 @@ merger-place-2    rrm_merger 1497874*   placement  +130.7     0                 
 merger-place-3    rrm_merger 1497874*   placement  +12.8      0                             19,344, 53.7%
 merger-place-4    rrm_merger 9ff1dfc    placement  +64.0      0                             19,344, 53.7%
 merger-place-5    rrm_merger dbe5f11    placement  +137.8     0                             19,227, 53.7%
+merger-final-1    rrm_merger 2664b4a    sign-off   +22.6      0      -2.9 FF  0     4       21,288, 55.3%
 top-synth         rrm_top    4e8f65b    synthesis                                           31,908 + 8 partitions
 top-place-1       rrm_top    33a7e2b    placement  -308       -835.9                        36,186
 top-place-2       rrm_top    dbe5f11    placement  -71        -18.4                         37,451
@@ -36,6 +37,7 @@ Records:
 - ``merger_synthesis.rst``: first cell counts and the choice of ``BUF_DEPTH``.
 - ``merger_placement.rst``: the partition's outline, scan enable, repair margin and store enable.
 - ``merger_check_floorplan.rst``: the floorplan and scan check, with its known-bad case.
+- ``merger_backend.rst``: scan chains, clock tree, routing, GDS and the whole sign-off run.
 - ``top_synthesis.rst``: threshold voltages and the top's cell count.
 - ``top_floorplan_grid.rst``: the top's outline, pins, grids, bumps and the early drop analysis.
 - ``top_placement.rst``: placement, channel 15's loop, ``dec_ready`` and global route.

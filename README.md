@@ -21,17 +21,18 @@ given.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition placed WNS +137.8 ps; top +1.5 ps | merger-place-5, top-place-3 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition routed and extracted: setup +22.6 ps at SS, hold -2.9 ps at FF; top placed +1.5 ps, -449 ps on global-route parasitics | merger-final-1, top-place-3, top-groute-3 |
 | Throughput | 1,000 beats per kilocycle per instance | 1,000 (partition workload), 1,000 (top workload, 8 instances) | bench, f370cb8 |
 | Latency, last beat to decoder | at most 12 cycles | 10 (worst of N = 1, 2, 3, 4, 5, 512) | bench `+test=latency`, f370cb8 |
-| Instance utilization | 54% | 53.7% placed | merger-place-5 |
+| Instance utilization | 54% | 53.7% placed, 55.3% after the clock tree and routing | merger-place-5, merger-final-1 |
 | Channels between instances | at most 12 um | 11.964 um | top-place-3 |
 | Die | 2:1 | 622.352 x 311.560 um (1.998) | top-place-3 |
 | Cells | about 169,000 placed (8 x 19,000 + 17,000) | 8 x 19,227 + 37,465 = 191,281 | merger-place-5, top-place-3 |
-| SLVT | at most 25% of cells | partition 5.6%, top 1.2% | merger-place-5, top-place-3 |
-| Static IR at 1.25 x peak | 3% per rail (0.3% partition, 2.1% top) | not yet measured at sign-off; early estimates in the run records | |
+| SLVT | at most 25% of cells | partition 5.6%, top 1.2% (placed) | merger-place-5, top-place-3 |
+| Static IR | 3% per rail at 1.25 x peak (0.3% partition, 2.1% top, at peak) | partition 0.58% (VSS) at its peak workload; top early estimate 6.37% on VDD | merger-final-1, top-place-3 |
 | Idle standard-cell power | at most 15% of full load | not yet measured | |
-| Timing in every mode, both corners | closed | not yet run: no clock tree, routing or extraction | |
+| Partition power, peak workload | (input to IR) | 47.7 mW, 35.0 mW of it in the 8 SRAMs | merger-final-1 |
+| Timing in every mode, both corners | closed | partition: setup met in func and scan_shift at SS, TT and FF, hold -2.9 ps at FF; top not yet routed | merger-final-1 |
 
 ## Status
 
@@ -64,8 +65,15 @@ Open, with figures in `signoff/pending` and `runs/`:
 - The top's global route has no overflow, but on routed parasitics its channel request loops miss
   by 449 ps after repair, and its early grid analysis drops 6.37% on `VDD` against a 2.1% share.
   Both come from channel registers that the placer put in the south border rather than the spine.
-- Clock trees, routing, GDS and the whole sign-off in every mode, with flat timing, IR, idle power
-  and the SLVT share: BACKEND_TEXT
+- The partition has its scan chains, clock tree, routing, GDS and one whole `signoff run`
+  (run merger-final-1, `runs/merger_backend.rst`): SIGNOFF FAIL with 23 checks passed, DRC, LVS,
+  gate-level simulation, equivalence and crossings among them, and six misses, each a row of
+  `signoff/pending`: 4 M4 spacing markers between stacked SRAMs, hold -2.9 ps at FF, clock slew
+  240 ps at TT against 60, signal slew up to 348.5 ps against 320, IR 0.58% against 0.3%, and no
+  recorded figures yet. Its ECO stage breaks the routing and is not used.
+- The top has no clock tree, routing, GDS or whole sign-off run yet, and so no flat timing, top
+  IR at sign-off, idle power measurement, or SLVT share of the routed design. RTL freeze is not
+  declared.
 
 ## Using the repository
 
@@ -75,7 +83,7 @@ Open, with figures in `signoff/pending` and `runs/`:
 | `make function` | `signoff run --only lock,design,bench,mutants` at both levels |
 | `make merger-place`, `make top-place` | one level through its own stages to placement |
 | `make model` | the Murphi models of the slot protocol and the pipeline (outside CI, about 6 minutes) |
-| `make signoff` | what exists of the full sign-off so far |
+| `make signoff` | the partition from a clean checkout to GDS and its whole sign-off run, the four-state and scan shift simulations, and the top through global route and its grid analysis |
 
 The test command is `make ci`. `.ci/run` checks the tools and calls it.
 
