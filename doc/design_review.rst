@@ -136,6 +136,38 @@ now in the plan, and the last column names the bench run, script or run record t
        ``BUF_DEPTH`` is set nearest 19,000 cells, and the planned size is corrected to the figures if
        it stays off.
      - cell count and utilization in the run record of the first synthesis and placement
+   * - R16
+     - A posted write could retire between the row compare and the add. With one slot draining and
+       the other taking 5-beat passes back to back, a beat found its row in the posted-write
+       register, skipped its read, and the write entered the SRAM and was replaced before the add.
+       The plan named the register as a source without saying when it is read.
+     - high
+     - None to the design, which copies the posted value into the pair's read register at capture
+       and takes that path only when no sum to the pair lands first. The plan now says so.
+     - partition ``+test=short_drain`` (drains under passes of 1 to 8 beats on every phase), which
+       fails on a copy without the capture rule
+   * - R17
+     - Slot ids freed by an abort or ``rst_n`` were granted again while the old owner still sent
+       passes. No quiet time covers the up to 2,048 beats and re-reads that a codeword can still owe,
+       so a decoder could get two pages mixed.
+     - high
+     - A grant hold, set by every abort and core reset and released only by a ``RESUME`` write once
+       firmware has stopped the old passes.
+     - top ``+test=core_reset``, ``+test=axi_reset`` and ``+test=ack_fault``
+   * - R18
+     - A power-up right after a short AXI reset took the switch's old acknowledge, so isolation and
+       reset were released while the rail was still falling.
+     - high
+     - The acknowledge is synchronized, ``pwr_sw_req`` rises only after it has been seen low, and an
+       acknowledge that falls in SETTLE or RESET is a failed power-up.
+     - top ``+test=axi_reset`` (a switch that answers 200 cycles late) and ``+test=ack_fault``
+   * - R19
+     - The top's IR run did not carry the instances' peak current. The plan set ``cg_force`` only in
+       the partition's workload, and nothing named the partition's peak power at the top.
+     - medium
+     - The top's workload run sets ``cg_force``, and the top's IR run loads each instance with the
+       power of the partition's own peak run, which sign-off adds for a hardened block.
+     - sign-off ``power`` and ``ir`` of the top, with the instance figures in its run record
 
 Design notes
 ------------

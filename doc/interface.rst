@@ -43,7 +43,7 @@ Port              Dir Width Function
 ``scan_mode``     in  1     test mode, held high for the whole of scan test
 ``scan_in``       in  20    chain inputs, ``[2i]`` and ``[2i+1]`` for ``u_merger_i``,
                             ``[19:16]`` for the top
-``scan_out``      out 20    chain outputs, same numbering
+``scan_out``      out 20    chain outputs, same numbering, low while ``scan_mode`` is low
 ================= === ===== ============================================================
 
 Channel ingress (``clk``)
@@ -134,7 +134,7 @@ Offset      Name                 Access Reset      Fields
 =========== ==================== ====== ========== ==================================================
 0x000       ``CTRL``             RW     0x0        [0] ``cg_force``: holds every activity gate open
 0x004       ``STATUS``           RO     0x0        [15:0] slot busy, one bit per slot id;
-                                                   [16] instances on
+                                                   [16] instances on; [17] grant hold
 0x008       ``PWR_CTRL``         RW     0x0        [0] ``on``: 1 asks for power-up, 0 for power-down.
                                                    A write also clears the sticky bits of ``PWR_STATUS``
 0x00C       ``PWR_STATUS``       RO     0x0        [2:0] state (table below); [8] acknowledge time-out;
@@ -150,6 +150,7 @@ Offset      Name                 Access Reset      Fields
 0x024       ``LOST_COUNT``       RO/W2C 0x0        [31:0] codewords lost by an abort; a write clears it
 0x028       ``ERROR_COUNT``      RO/W2C 0x0        [31:0] beats that an instance dropped (``st_error``); a
                                                    write clears it
+0x02C       ``RESUME``           WO     0x0        [0] write 1 to release the grant hold; reads 0
 0x100+4p    ``INC[p]``           RW     0xF1       [3:0] ``inc0``, added for hard bit 0 on pass ``p``;
                                                    [7:4] ``inc1``, added for hard bit 1 on pass ``p``
 =========== ==================== ====== ========== ==================================================
@@ -163,7 +164,7 @@ Code  State       Meaning
 ===== =========== ==========================================================================
 0     OFF         request low, isolation on, instances in reset, root clock gates closed
 1     WAIT_ACK    request high, waiting for the acknowledge (time-out ``PWR_ACK_TIMEOUT``)
-2     SETTLE      acknowledge seen, counting ``PWR_SETTLE``
+2     SETTLE      acknowledge seen, counting ``PWR_SETTLE``, the acknowledge watched
 3     RESET       root clock gates open, instances in reset for 4 ``axi_aclk`` cycles, then
                   reset released for 2 more with isolation still on
 4     ON          isolation off, slots granted
@@ -212,7 +213,8 @@ Slot allocation
 ---------------
 
 A slot is free, quiet, accumulating or draining. A request is accepted only while the instances are
-on, ``rst_n`` is released, and a free slot exists whose quiet time has run out. The grant names:
+on, ``rst_n`` is released, the grant hold is off, and a free slot exists whose quiet time has run
+out. The grant names:
 
 1. a free slot of an instance with no accumulating or draining slot, the lowest such instance
    first, and within it local slot 0 first;
@@ -221,6 +223,17 @@ on, ``rst_n`` is released, and a free slot exists whose quiet time has run out. 
 A granted slot accumulates with threshold ``slot_req_passes + 1``. Its final beat starts the drain
 (draining). It is freed when its last word is accepted at a decoder port, or by an abort or
 ``rst_n``. It then stays quiet for ``QUIET`` cycles.
+
+Grant hold. A slot freed by an abort or by ``rst_n`` may still have passes on their way from a
+sequencer that was never told, and the quiet time is far too short to outlast them (a codeword
+with ``T`` = 4 and ``N`` = 512 owes up to 2,048 beats plus the page re-reads). So every abort and
+every core reset set the grant hold, and no slot id is granted while it is set. Beats for the freed
+ids are dropped and counted as for any free slot. Firmware stops the old passes and then writes 1
+to ``RESUME[0]``, which clears the hold. The hold is in the ``clk`` domain, set by the internal
+core reset, so it is also set after power-on. ``STATUS[17]`` shows it, two to three ``axi_aclk``
+cycles late. A ``RESUME`` write reaches the allocator within four ``clk`` cycles of its write
+response. Quiet time still applies after the hold is released. A ``RESUME`` write while the core
+is in reset is lost.
 
 Release and decoder ports
 -------------------------
@@ -244,7 +257,8 @@ core enters reset at the second rising edge of ``clk`` after ``rst_n`` falls and
 second rising edge after ``rst_n`` rises. While the core is in reset, ``ch_ready``,
 ``slot_req_ready``, ``slot_gnt_valid`` and ``dec_valid`` are low. A transfer taken in the two cycles
 before the internal reset is lost with it. The first cycle after the internal reset ends accepts
-beats and requests again. Slot ids freed by the reset become grantable at once.
+beats again. Slot ids freed by the reset are granted only after the grant hold is released by a
+``RESUME`` write.
 
 ``axi_aresetn`` alone. The register domain resets: every register and the increment table return to
 their reset values and the power state goes to OFF. An AXI reset with the instances on is an abort.
@@ -254,7 +268,8 @@ register domain is in reset ``axi_awready``, ``axi_wready``, ``axi_arready``, ``
 the same edge that drops ``pwr_sw_req``, so it is on before the rail can fall.
 
 Abort. An acknowledge that falls while on, a power-down time-out and an AXI reset each take the
-instances down at once. Isolation is on from the first ``axi_aclk`` edge. In the core, every
+instances down at once. Isolation is on from the first ``axi_aclk`` edge after the abort is
+seen, which for an acknowledge is two to three edges after the pin falls. In the core, every
 accumulating or draining slot is freed and counted in ``LOST_COUNT``, the crossbar and collection
 buffers are emptied, and a decoder port that holds a codeword ends it with one word that has
 ``dec_last`` and ``dec_abort`` set, zero data, and the next word index. Beats that arrive while the
@@ -265,8 +280,16 @@ codeword's last word, the abort word follows it with the next index. Taking a wo
 frees nothing, so an id that has been granted again is not freed by its old owner's word.
 
 After an abort, firmware must stop the sequencer's passes for every codeword that did not end at a
-decoder port before it writes ``PWR_CTRL.on`` again. The top sends no abort word on ``rst_n``, so the
-flash sequencer and the decoder must be reset together with ``rst_n``.
+decoder port before it writes ``RESUME``. The top sends no abort word on ``rst_n``, so the decoder
+must be reset together with ``rst_n``, and the grant hold keeps the freed ids until firmware has
+stopped the sequencer's old passes.
+
+Switch handshake. The controller raises ``pwr_sw_req`` only after it has sampled ``pwr_sw_ack``
+low, so an acknowledge left high from an earlier power-up, for example after an AXI reset or an
+abort, is never taken as the answer to a new request. A power-up asked for while the acknowledge is
+still high waits in OFF, without a time-out, until the acknowledge falls. An acknowledge that falls
+in SETTLE or RESET is a failed power-up: it is handled as an abort, sets ``PWR_STATUS[10]`` and
+goes to WAIT_LOW. The acknowledge is sampled through a two-flop synchronizer on ``axi_aclk``.
 
 Scan. In ``scan_mode`` isolation is off, every clock gate is open, and ``pwr_sw_req`` is forced high
 by an always-on gate after its register. Scan test starts with ``pwr_sw_ack`` high.
@@ -352,6 +375,12 @@ Slot request while the last slot is freed   The request waits for the quiet time
 Power-down with codewords in flight         The power controller waits for every slot to be
                                             freed, up to ``PWR_DOWN_TIMEOUT``, then aborts.
 Acknowledge falls while on                  Abort, with ``PWR_STATUS[10]`` set.
+Acknowledge falls in SETTLE or RESET        Failed power-up: abort, ``PWR_STATUS[10]`` set,
+                                            then WAIT_LOW.
+Power-up asked with the acknowledge still   The request stays low in OFF until the acknowledge
+high (after an AXI reset or an abort)       is sampled low.
+Slot request after an abort or ``rst_n``    Waits until the grant hold is released by a
+                                            ``RESUME`` write, then for the quiet time.
 Acknowledge never rises                     After ``PWR_ACK_TIMEOUT`` the request is dropped, the
                                             state returns to OFF and ``PWR_STATUS[8]`` is set.
 =========================================== ====================================================

@@ -129,6 +129,14 @@ Issued before this beat Old value taken from
 Beats to one row issued one to three cycles apart read nothing, so a 1-beat codeword with passes
 back to back still runs at one beat per cycle.
 
+A beat that finds its row in the posted-write register skips its SRAM read and copies the register
+into the pair's read register at capture, two cycles after issue. The posted write may enter the
+SRAM in between, which does not clear the register, and only a new sum to the pair replaces it.
+The scheduler therefore takes this path only when no sum to that pair lands in the two cycles
+after issue. Otherwise the beat reads the SRAM, or waits a cycle while its row's write is still
+pending. A drain read uses the same rule with its own capture register. Without the copy, short
+passes back to back beside a drain would add to a value that has already left the pipeline.
+
 Reads go first on a pair, the head read before the drain read. A write-back that meets a read on
 its pair waits in that pair's one-entry posted-write register and goes at the pair's next free
 cycle. It takes the port ahead of a read only if a second write for the same pair arrives while it
@@ -315,8 +323,16 @@ synchronously.
   power controller. Its reset state has the instances off, so an AXI reset with the instances on is
   an abort (below). The core domain runs on and drops beats until the instances are powered up again.
 
-Slot ids freed by ``rst_n`` are granted again without a quiet time, so the flash sequencer must be
-reset together with ``rst_n``. Otherwise its beats in flight could reach a slot id granted afresh.
+Slot ids freed by ``rst_n`` or by an abort may still have passes on their way from a sequencer that
+was never told, and no quiet time outlasts them (a codeword with ``T`` = 4 and ``N`` = 512 owes up to
+2,048 beats plus the page re-reads). The allocator therefore sets a grant hold at every core reset
+and every abort and grants nothing until firmware, having stopped the old passes, writes
+``RESUME``. The quiet time still follows.
+
+The power controller samples ``pwr_sw_ack`` through a two-flop synchronizer and raises
+``pwr_sw_req`` only after it has seen the acknowledge low. An acknowledge left high by an earlier
+power-up, for example across a short AXI reset, is then never taken as the answer to a new request,
+and the clamps cannot open on a rail that is still falling.
 
 The ports that are held while each reset acts, and the first cycle that accepts a transfer again,
 are given in the interface specification.
@@ -358,7 +374,8 @@ Scan
 ----
 
 Full scan with synchronous resets only, since no ASAP7 scan flop has an asynchronous reset. The flops
-of the reset synchronizers and the clock gate latches are the only cells outside the chains. Each
+of the two reset synchronizers and the clock gate latches are the only cells outside the chains.
+The acknowledge synchronizer is on a chain, though never as a chain's last flop. Each
 chain stays within one supply and one clock.
 
 ================ ====== ======================= ==========================================
@@ -419,16 +436,19 @@ in the 19 um band along the spine edge.
 Spine width. The spine is sized by its horizontal wiring. Its busiest cut, at the centre, carries the
 16 broadcast channels (816 wires), four release buses (about 580), the increment table (128) and about
 110 grant, state, scan and control wires, about 1,640 in all. M2, M4 and M6 give about 24 usable
-tracks per micron there, so the spine is 68 um wide. The channel skid registers stand in the spine
-above their pins, the crossbar output registers at each instance's pins, and the arbiters, the release
-arbiter and the decoder port registers at the spine's centre.
+tracks per micron there, so the spine is 68 um wide. The channel pins are packed about the centre of
+the south edge, 18 um a channel, and the channel skid registers stand in the spine above them, next to
+the arbiters, so that each request, grant and pop loop stays within about 150 um of the centre. The
+crossbar output registers stand at each instance's pins, and the release arbiter and the decoder port
+registers at the spine's centre. The top has rows only in the spine and the borders, and the border
+rows on the south and north edges hold only the buffers of the ports there.
 
 Pins:
 
 ========= ============================================================= =====
 Edge      Ports                                                          Pins
 ========= ============================================================= =====
-south     ``slot_*`` at the west end, then ``ch_*`` in channel order     843
+south     ``slot_*``, then ``ch_*`` in channel order, about the centre     843
 north     ``dec_*``, port 0 west of the centre and port 1 east           290
 west      ``axi_*``, ``pwr_*``, clocks and resets                        112
 east      ``scan_*``                                                     42

@@ -32,6 +32,7 @@ module rrm_axi_regs (
   output     [19:0] pwr_down_timeout,
   output     [11:0] quiet,
   output     [2:0]  count_clear,
+  output            resume,
   output            inc_write,
   output     [3:0]  inc_index,
   output     [7:0]  inc_data,
@@ -39,6 +40,7 @@ module rrm_axi_regs (
   // STATUS
   input      [15:0] slot_busy,
   input             inst_on,
+  input             grant_hold,    // clk domain
   input      [2:0]  pwr_state,
   input      [2:0]  pwr_flags,
   input      [31:0] drop_count,
@@ -65,6 +67,8 @@ module rrm_axi_regs (
   reg  [19:0] down_timeout_q;
   reg  [11:0] quiet_q;
   reg  [2:0]  count_clear_q;
+  reg         resume_q;
+  reg  [1:0]  hold_sample_q;
 
   wire        write_go;
   wire        read_go;
@@ -74,6 +78,7 @@ module rrm_axi_regs (
   wire        write_rw;
   wire        write_counter;
   wire        write_inc;
+  wire        write_resume;
   reg  [31:0] read_value;
   reg         read_mapped;
 
@@ -93,7 +98,7 @@ module rrm_axi_regs (
       write_ready_q <= ~write_ready_q & ~bvalid_q & axi_awvalid & axi_wvalid;
       if (write_go) begin
         bvalid_q <= 1'b1;
-        bresp_q  <= (write_rw | write_counter) ? RESP_OKAY : RESP_SLVERR;
+        bresp_q  <= (write_rw | write_counter | write_resume) ? RESP_OKAY : RESP_SLVERR;
       end else if (axi_bvalid && axi_bready) begin
         bvalid_q <= 1'b0;
       end
@@ -128,6 +133,7 @@ module rrm_axi_regs (
   assign write_mask    = {{4{axi_wstrb[2]}}, {8{axi_wstrb[1]}}, {8{axi_wstrb[0]}}};
   assign write_inc     = (write_word[9:4] == 6'b000100);
   assign write_counter = (write_word == 10'd8) | (write_word == 10'd9) | (write_word == 10'd10);
+  assign write_resume  = (write_word == 10'd11);
   assign write_rw      = (write_word == 10'd0) | (write_word == 10'd2) | (write_word == 10'd4)
                        | (write_word == 10'd5) | (write_word == 10'd6) | (write_word == 10'd7)
                        | write_inc;
@@ -142,8 +148,10 @@ module rrm_axi_regs (
       down_timeout_q <= 20'h10000;
       quiet_q        <= 12'h040;
       count_clear_q  <= 3'b000;
+      resume_q       <= 1'b0;
     end else begin
       count_clear_q <= {3{write_go}} & {write_word == 10'd10, write_word == 10'd9, write_word == 10'd8};
+      resume_q      <= write_go & write_resume & axi_wdata[0] & write_mask[0];
       if (write_go) begin
         case (write_word)
           10'd0: cg_force_q     <= (axi_wdata[0] & write_mask[0]) | (cg_force_q & ~write_mask[0]);
@@ -163,6 +171,12 @@ module rrm_axi_regs (
   assign inc_index = write_word[3:0];
   assign inc_data  = axi_wdata[7:0];
 
+  // GRANT HOLD SAMPLE
+  // The hold is sampled twice on purpose to give STATUS[17] its lag of two to three cycles.
+  always @(posedge clk) begin
+    hold_sample_q <= {hold_sample_q[0], grant_hold};
+  end
+
   // READ DECODE
   assign read_word = axi_araddr[11:2];
 
@@ -174,7 +188,7 @@ module rrm_axi_regs (
     end else begin
       case (read_word)
         10'd0:   read_value = {31'd0, cg_force_q};
-        10'd1:   read_value = {15'd0, inst_on, slot_busy};
+        10'd1:   read_value = {14'd0, hold_sample_q[1], inst_on, slot_busy};
         10'd2:   read_value = {31'd0, pwr_on_q};
         10'd3:   read_value = {21'd0, pwr_flags, 5'd0, pwr_state};
         10'd4:   read_value = {16'd0, settle_q};
@@ -184,6 +198,7 @@ module rrm_axi_regs (
         10'd8:   read_value = drop_count;
         10'd9:   read_value = lost_count;
         10'd10:  read_value = error_count;
+        10'd11:  read_value = 32'd0;
         default: read_mapped = 1'b0;
       endcase
     end
@@ -197,5 +212,6 @@ module rrm_axi_regs (
   assign pwr_down_timeout = down_timeout_q;
   assign quiet            = quiet_q;
   assign count_clear      = count_clear_q;
+  assign resume           = resume_q;
 
 endmodule

@@ -15,6 +15,7 @@ module rrm_power_ctrl (
   output        inst_run,
   output        clocks_on,
   output        grant_en,
+  output        abort,
   output [2:0]  state,
   output [2:0]  flags
 );
@@ -37,6 +38,8 @@ module rrm_power_ctrl (
   reg         run_q;
   reg         clocks_q;
   reg         grant_q;
+  reg         abort_q;
+  wire        ack_seen;
 
   reg  [2:0]  state_next;
   reg         set_ack_timeout;
@@ -44,6 +47,13 @@ module rrm_power_ctrl (
   reg         set_ack_lost;
   wire [20:0] elapsed;
   wire [19:0] timer_next;
+
+  // ACKNOWLEDGE SYNCHRONIZER
+  rrm_reset_sync u_ack_sync (
+    .clk   (clk),
+    .raw_n (pwr_sw_ack),
+    .rst_n (ack_seen)
+  );
 
   assign elapsed = {1'b0, timer_q} + 21'd1;
 
@@ -54,13 +64,14 @@ module rrm_power_ctrl (
     set_down_timeout = 1'b0;
     set_ack_lost     = 1'b0;
     case (state_q)
+      // An acknowledge still high from the last power-up must fall before a new request goes out.
       ST_OFF: begin
-        if (on_request && !(ack_timeout_flag || down_timeout_flag || ack_lost_flag)) begin
+        if (on_request && !ack_seen && !(ack_timeout_flag || down_timeout_flag || ack_lost_flag)) begin
           state_next = ST_WAIT_ACK;
         end
       end
       ST_WAIT_ACK: begin
-        if (pwr_sw_ack) begin
+        if (ack_seen) begin
           state_next = ST_SETTLE;
         end else if (elapsed >= {1'b0, ack_timeout}) begin
           state_next      = ST_OFF;
@@ -68,7 +79,7 @@ module rrm_power_ctrl (
         end
       end
       ST_SETTLE, ST_RESET, ST_ON: begin
-        if (!pwr_sw_ack) begin
+        if (!ack_seen) begin
           state_next   = ST_WAIT_LOW;
           set_ack_lost = 1'b1;
         end else if (state_q == ST_SETTLE && elapsed >= {5'd0, settle}) begin
@@ -80,7 +91,7 @@ module rrm_power_ctrl (
         end
       end
       ST_DRAIN: begin
-        if (!pwr_sw_ack) begin
+        if (!ack_seen) begin
           state_next   = ST_WAIT_LOW;
           set_ack_lost = 1'b1;
         end else if (slots_free) begin
@@ -91,7 +102,7 @@ module rrm_power_ctrl (
         end
       end
       default: begin
-        if (!pwr_sw_ack) begin
+        if (!ack_seen) begin
           state_next = ST_OFF;
         end
       end
@@ -122,6 +133,16 @@ module rrm_power_ctrl (
     end
   end
 
+  // ABORT PULSE
+  // An AXI reset that finds the instances on is an abort as well, so the reset loads iso_n_q.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      abort_q <= iso_n_q;
+    end else begin
+      abort_q <= set_ack_lost | set_down_timeout;
+    end
+  end
+
   // STICKY FLAGS
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -141,6 +162,7 @@ module rrm_power_ctrl (
   assign inst_run   = run_q;
   assign clocks_on  = clocks_q;
   assign grant_en   = grant_q;
+  assign abort      = abort_q;
   assign state      = state_q;
   assign flags      = {ack_lost_flag, down_timeout_flag, ack_timeout_flag};
 

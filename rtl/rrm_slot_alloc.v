@@ -6,6 +6,9 @@ module rrm_slot_alloc (
   input             inst_on,
   input             grant_en,
   input      [11:0] quiet,
+  input             abort,         // axi_aclk pulse, seen on two clk edges
+  input             resume,        // axi_aclk pulse from a RESUME write
+  output            grant_hold,
 
   // REQUESTS
   input             slot_req_valid,
@@ -40,6 +43,7 @@ module rrm_slot_alloc (
   reg         gnt_valid_q;
   reg  [3:0]  gnt_id_q;
   reg  [3:0]  gnt_passes_q;
+  reg         hold_q;
 
   wire        accept;
   wire [15:0] busy;
@@ -57,6 +61,7 @@ module rrm_slot_alloc (
   reg  [15:0] eligible_next;
   reg  [15:0] pass_hit;
   reg  [15:0] free_hit;
+  wire        hold_next;
 
   integer     row;
   integer     other;
@@ -215,6 +220,18 @@ module rrm_slot_alloc (
     end
   endgenerate
 
+  // GRANT HOLD
+  // Set wins over a RESUME in the same cycle, so an abort is never released by a stale write.
+  assign hold_next = abort | (hold_q & ~resume);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      hold_q <= 1'b1;
+    end else begin
+      hold_q <= hold_next;
+    end
+  end
+
   // REQUEST PORT
   // The slot taken now is eligible next cycle too, so a request taken now leaves a slot for the
   // next one only if two are eligible.
@@ -230,11 +247,11 @@ module rrm_slot_alloc (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      ready_q     <= grant_en;
+      ready_q     <= 1'b0;
       gnt_valid_q <= 1'b0;
       gnt_id_q    <= 4'd0;
     end else begin
-      ready_q     <= grant_en & (accept ? (eligible_count >= 5'd2) : (eligible_count != 5'd0));
+      ready_q     <= grant_en & ~hold_next & (accept ? (eligible_count >= 5'd2) : (eligible_count != 5'd0));
       gnt_valid_q <= accept;
       if (accept) begin
         gnt_id_q     <= pick_id;
@@ -247,6 +264,7 @@ module rrm_slot_alloc (
   assign slot_gnt_valid = gnt_valid_q & port_open;
   assign slot_gnt_id    = gnt_id_q;
 
+  assign grant_hold = hold_q;
   assign slot_busy  = taken;
   assign slot_accum = accum_q;
 

@@ -90,6 +90,9 @@ module rrm_top (
   wire [19:0]  pwr_down_timeout;
   wire [11:0]  quiet;
   wire [2:0]   count_clear;
+  wire         resume;
+  wire         pwr_abort;
+  wire         grant_hold;
   wire         inc_write;
   wire [3:0]   inc_index;
   wire [7:0]   inc_data;
@@ -136,11 +139,13 @@ module rrm_top (
     .pwr_down_timeout (pwr_down_timeout),
     .quiet            (quiet),
     .count_clear      (count_clear),
+    .resume           (resume),
     .inc_write        (inc_write),
     .inc_index        (inc_index),
     .inc_data         (inc_data),
     .slot_busy        (slot_busy),
     .inst_on          (inst_on),
+    .grant_hold       (grant_hold),
     .pwr_state        (pwr_state),
     .pwr_flags        (pwr_flags),
     .drop_count       (drop_count),
@@ -174,6 +179,7 @@ module rrm_top (
     .inst_run     (inst_run),
     .clocks_on    (clocks_on),
     .grant_en     (grant_en),
+    .abort        (pwr_abort),
     .state        (pwr_state),
     .flags        (pwr_flags)
   );
@@ -278,6 +284,9 @@ module rrm_top (
     .inst_on         (inst_on),
     .grant_en        (grant_en),
     .quiet           (quiet),
+    .abort           (pwr_abort),
+    .resume          (resume),
+    .grant_hold      (grant_hold),
     .slot_req_valid  (slot_req_valid),
     .slot_req_ready  (slot_req_ready),
     .slot_req_passes (slot_req_passes),
@@ -369,6 +378,7 @@ module rrm_top (
   wire [7:0]    raw_rel_last;
   wire [7:0]    raw_st_error;
   wire [15:0]   raw_scan_out;
+  wire [15:0]   clamped_scan_out;
 
   assign clamp_iso_n     = iso_n | scan_mode;
   assign scan_out[19:16] = 4'b0000;
@@ -414,9 +424,14 @@ module rrm_top (
                     raw_rel_word[9*inst +: 9], raw_rel_slot[inst], raw_rel_data[128*inst +: 128],
                     raw_rel_valid[inst], raw_in_ready[inst]}),
         .iso_n    (clamp_iso_n),
-        .data_out ({scan_out[2*inst +: 2], st_error[inst], rel_last[inst], rel_word[9*inst +: 9],
+        .data_out ({clamped_scan_out[2*inst +: 2], st_error[inst], rel_last[inst], rel_word[9*inst +: 9],
                     rel_slot[inst], rel_data[128*inst +: 128], rel_valid[inst], in_ready[inst]})
       );
+
+      // SCAN OUTPUTS
+      // Held low outside scan mode. In functional mode the chain ends toggle with the instance's
+      // last flop, which is clocked a whole partition tree later than the top's registers.
+      assign scan_out[2*inst +: 2] = clamped_scan_out[2*inst +: 2] & {2{scan_mode}};
     end
   endgenerate
 

@@ -30,6 +30,11 @@ lib = { slow = "build/rrm_merger/views/rrm_merger_ss.lib", typical = "build/rrm_
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_sw_ack"]
+reason = "The package switch answers on its own time. Its acknowledge passes the two-flop rrm_reset_sync in the power controller before any state logic."
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

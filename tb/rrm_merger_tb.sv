@@ -1195,6 +1195,61 @@ module rrm_merger_tb;
       fail($sformatf("two-beat passes took %0d and %0d beats per kcycle during the drain",
                      group_rate(2), group_rate(4)));
     end
+
+    // short passes of every length under a drain, the drain started on every phase
+    strict_drain = 1'b0;
+    for (int role = 0; role < 2; role++) begin
+      for (int length = 1; length <= 8; length++) begin
+        for (int gap = 0; gap < 10; gap++) begin
+          drain_then_passes(role, gen.rnd_range(40, 72), length, gap);
+        end
+        for (int position = 0; position < length; position++) begin
+          for (int pair = 0; pair < 4; pair++) begin
+            passes_around_drain(role, length, position, pair);
+          end
+        end
+      end
+    end
+    for (int k = 0; k < 6; k++) begin
+      drain_then_passes(k % 2, 512, (k < 2) ? 5 : (k < 4) ? 3 : 7, gen.rnd_range(0, 3));
+    end
+  endtask
+
+  // The drain slot's single pass, then the other slot's passes at once, one beat per cycle
+  task automatic drain_then_passes(input int drain_slot, input int words, input int length,
+                                   input int gap);
+    gen.build_codeword(drain_slot, words, 1, 0, INC_ANY, 0, 0);
+    push_built();
+    if (gap > 0) begin
+      push_entry(ENTRY_GAP, gap);
+    end
+    gen.build_codeword(1 - drain_slot, length, (words + 16) / length + 2, 0, INC_ANY, 0, 0);
+    push_built();
+    run_sequence(1'b1);
+  endtask
+
+  // The drain's final beat goes in at a given beat of a later short pass
+  task automatic passes_around_drain(input int drain_slot, input int length, input int position,
+                                     input int pair);
+    beat_t short_list[$];
+    int words;
+    int early_passes;
+    words = gen.rnd_range(40, 72);
+    gen.build_codeword(drain_slot, words, 1, 0, INC_ANY, 0, 0);
+    gen.built[words - 1].is_final = 1'b0;
+    push_built();
+    early_passes = gen.rnd_range(1, 3);
+    gen.build_codeword(1 - drain_slot, length, early_passes + (words + 16) / length + 2, 0, INC_ANY, 0, 0);
+    short_list = gen.built;
+    gen.built.delete();
+    repeat (early_passes * length + position) begin
+      push_beat(short_list.pop_front());
+    end
+    push_row(drain_slot, 4 * gen.rnd_range(0, 9) + pair, 1'b0, 1'b1, 1'b1);
+    while (short_list.size() > 0) begin
+      push_beat(short_list.pop_front());
+    end
+    run_sequence(1'b0);
   endtask
 
   task automatic test_saturation();
@@ -1803,7 +1858,7 @@ module rrm_merger_tb;
     case (test_name)
       "workload": max_cycles = 12000;
       "throughput": max_cycles = 14000;
-      "short_drain": max_cycles = 6000;
+      "short_drain": max_cycles = 120000;
       "saturation": max_cycles = 12000;
       "reset": max_cycles = 6000;
       "length_errors": max_cycles = 8000;

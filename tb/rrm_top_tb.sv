@@ -15,6 +15,7 @@ module rrm_top_tb;
   localparam logic [11:0] ADDR_DROP_COUNT = 12'h020;
   localparam logic [11:0] ADDR_LOST_COUNT = 12'h024;
   localparam logic [11:0] ADDR_ERROR_COUNT = 12'h028;
+  localparam logic [11:0] ADDR_RESUME = 12'h02C;
   localparam logic [11:0] ADDR_INC = 12'h100;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -24,6 +25,7 @@ module rrm_top_tb;
   localparam int KIND_RW = 1;
   localparam int KIND_RO = 2;
   localparam int KIND_COUNTER = 3;
+  localparam int KIND_WO = 4;
 
   // power states
   localparam int PS_OFF = 0;
@@ -38,11 +40,14 @@ module rrm_top_tb;
   localparam int QUIET_MARGIN = 3;         // clk cycles of slack on slot free and quiet edges
   localparam int ABORT_UNCERTAINTY = 10;   // clk cycles between the abort cause and the core seeing it
   localparam int MAX_LATENCY = 12;
+  localparam int RESUME_DELAY = 10;        // clk cycles from the RESUME write to a request taken
+  localparam int STATUS_LAG = 8;           // clk cycles before STATUS[17] follows the hold
+  localparam int SLOW_FALL = 200;          // axi_aclk cycles a slow switch keeps the acknowledge
 
   typedef enum int {SLOT_FREE, SLOT_ACCUM, SLOT_DRAIN} slot_state_t;
   typedef enum int {PW_OFF, PW_ON, PW_UNSURE} power_view_t;
   typedef enum int {DEC_HIGH, DEC_LOW, DEC_TOGGLE, DEC_RANDOM} dec_mode_t;
-  typedef enum int {SW_NORMAL, SW_NEVER, SW_DROP} switch_mode_t;
+  typedef enum int {SW_NORMAL, SW_NEVER, SW_DROP, SW_DIP} switch_mode_t;
 
   typedef struct {
     logic [3:0] slot;
@@ -205,7 +210,7 @@ module rrm_top_tb;
   slot_state_t slot_state[16];
   int free_cycle[16];
   int free_uncertainty[16];
-  bit quiet_exempt[16];
+  bit quiet_optional[16];               // freed by rst_n: quiet from either end of the reset, or none
   slot_record owner[16];
   int free_events = 0;
   int words_checked = 0;
@@ -218,6 +223,11 @@ module rrm_top_tb;
   longint lost_count = 0;
   longint error_count = 0;
   int drop_window_until = -1;
+
+  // grant hold, judged only from hold_judge_from on
+  bit hold_on = 1'b1;
+  int hold_judge_from = 0;
+  int resumes_lost = 0;
 
   power_view_t pw_grants = PW_OFF;
   power_view_t pw_beats = PW_OFF;
@@ -324,7 +334,14 @@ module rrm_top_tb;
   int req_rise_axi = -1;
   int req_fall_axi = -1;
   int ack_rise_cycle = -1;
+  int ack_rise_axi = -1;
+  int ack_fall_axi = -1;
+  int ack_fall_delay = ACK_DELAY;
+  int fault_after_rise = -1;               // axi_aclk cycles after the rise, -1 for none
+  switch_mode_t fault_mode = SW_DROP;
+  bit dip_restore = 1'b0;
   logic prev_pwr_sw_req = 1'b0;
+  logic prev_pwr_sw_ack = 1'b0;
 
   function automatic void set_grants(input power_view_t view);
     pw_grants = view;
@@ -354,6 +371,8 @@ module rrm_top_tb;
         return KIND_RO;
       ADDR_DROP_COUNT, ADDR_LOST_COUNT, ADDR_ERROR_COUNT:
         return KIND_COUNTER;
+      ADDR_RESUME:
+        return KIND_WO;
       default:
         return KIND_UNMAPPED;
     endcase
@@ -404,8 +423,27 @@ module rrm_top_tb;
       end
       ADDR_LOST_COUNT: lost_count = 0;
       ADDR_ERROR_COUNT: error_count = 0;
+      ADDR_RESUME: begin
+        if (strb[0] && data[0]) begin
+          take_resume();
+        end
+      end
       default: ;
     endcase
+  endfunction
+
+  // A RESUME write while the core is in reset is lost
+  function automatic void take_resume();
+    if (rst_n !== 1'b1 || core_high_edges < 3) begin
+      resumes_lost++;
+      return;
+    end
+    hold_on = 1'b0;
+    hold_judge_from = cycle + RESUME_DELAY;
+  endfunction
+
+  function automatic bit hold_known();
+    return cycle >= hold_judge_from;
   endfunction
 
   function automatic void shadow_reset();
@@ -431,7 +469,7 @@ module rrm_top_tb;
     end
     age = cycle - free_cycle[s];
     slack = free_uncertainty[s] + QUIET_MARGIN;
-    quiet = quiet_exempt[s] ? 0 : quiet_cycles();
+    quiet = quiet_cycles();
     options = 0;
     if (age <= slack) begin
       options |= 1;
@@ -439,7 +477,7 @@ module rrm_top_tb;
     if (age < quiet + slack) begin
       options |= 2;
     end
-    if (age >= quiet - slack) begin
+    if (age >= quiet - slack || quiet_optional[s]) begin
       options |= 4;
     end
     return options;
@@ -546,11 +584,11 @@ module rrm_top_tb;
   endfunction
 
   // MODEL EVENTS
-  function automatic void free_slot(input int s, input int uncertainty, input bit exempt);
+  function automatic void free_slot(input int s, input int uncertainty, input bit optional_quiet);
     slot_state[s] = SLOT_FREE;
     free_cycle[s] = cycle;
     free_uncertainty[s] = uncertainty;
-    quiet_exempt[s] = exempt;
+    quiet_optional[s] = optional_quiet;
   endfunction
 
   // An abort frees and counts every active slot. Beats around it may be merged or dropped.
@@ -564,6 +602,8 @@ module rrm_top_tb;
     end
     drop_extra += 4 * streaming;
     drop_window_until = cycle + 2 * ABORT_UNCERTAINTY;
+    hold_on = 1'b1;
+    hold_judge_from = cycle + 2 * ABORT_UNCERTAINTY;
     for (int s = 0; s < 16; s++) begin
       if (slot_state[s] != SLOT_FREE) begin
         lost_count++;
@@ -592,6 +632,8 @@ module rrm_top_tb;
     lost_count = 0;
     error_count = 0;
     grant_pending = 1'b0;
+    hold_on = 1'b1;
+    hold_judge_from = cycle + 3;
   endfunction
 
   // BEAT MODEL
@@ -763,13 +805,18 @@ module rrm_top_tb;
       core_high_edges++;
       core_low_edges = 0;
       core_live = 1'b1;
+      if (core_high_edges == 1) begin
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 16; s++) begin
+          if (slot_state[s] == SLOT_FREE && quiet_optional[s]) begin
+            free_cycle[s] = cycle;
+          end
+        end
+      end
       if (core_wait_ready) begin
         if (ch_ready != '0 || slot_req_ready || slot_gnt_valid || dec_valid != '0) begin
           if (ch_ready != 16'hFFFF) begin
             fail($sformatf("ch_ready %h in the first cycle after core reset", ch_ready));
-          end
-          if (slot_req_valid && pw_grants == PW_ON && !slot_req_ready) begin
-            fail("slot request not taken in the first cycle after core reset");
           end
           if (slot_gnt_valid || dec_valid != '0) begin
             fail("grant or decoder word in the first cycle after core reset");
@@ -804,6 +851,9 @@ module rrm_top_tb;
         if (pw_grants == PW_OFF) begin
           fail("slot request taken while the instances are not on");
         end
+        if (hold_on && hold_known()) begin
+          fail("slot request taken while the grant hold is on");
+        end
         choices = grant_choices();
         if (choices == '0) begin
           fail("slot request taken with no grantable slot");
@@ -814,7 +864,8 @@ module rrm_top_tb;
         req_fire = 1'b1;
         req_accept_cycle = cycle;
         req_wait_edges = 0;
-      end else if (slot_req_valid && pw_grants == PW_ON && cycle - pw_grants_cycle > 8 && slot_certain()) begin
+      end else if (slot_req_valid && pw_grants == PW_ON && cycle - pw_grants_cycle > 8 && !hold_on && hold_known() &&
+                   slot_certain()) begin
         req_wait_edges++;
         if (req_wait_edges > 6) begin
           for (int s = 0; s < 16; s++) begin
@@ -911,12 +962,33 @@ module rrm_top_tb;
     axi_cycle++;
 
     // package switch
-    if (!switch_enable || switch_mode != SW_NORMAL) begin
+    if (pwr_sw_ack && !prev_pwr_sw_ack) begin
+      ack_rise_axi = axi_cycle;
+    end
+    if (!pwr_sw_ack && prev_pwr_sw_ack) begin
+      ack_fall_axi = axi_cycle;
+    end
+    prev_pwr_sw_ack = pwr_sw_ack;
+    if (switch_enable && switch_mode == SW_NORMAL && fault_after_rise >= 0 && pwr_sw_ack &&
+        axi_cycle - ack_rise_axi >= fault_after_rise) begin
+      switch_mode = fault_mode;
+      fault_after_rise = -1;
+    end
+    if (switch_enable && switch_mode == SW_DIP) begin
+      // one cycle low, then high again at once
+      pwr_sw_ack <= 1'b0;
+      switch_mode = SW_NORMAL;
+      dip_restore = 1'b1;
+      switch_count = 0;
+    end else if (dip_restore) begin
+      pwr_sw_ack <= 1'b1;
+      dip_restore = 1'b0;
+    end else if (!switch_enable || switch_mode != SW_NORMAL) begin
       pwr_sw_ack <= 1'b0;
       switch_count = 0;
     end else if ((pwr_sw_req === 1'b1) != pwr_sw_ack) begin
       switch_count++;
-      if (switch_count >= ACK_DELAY) begin
+      if (switch_count >= ((pwr_sw_req === 1'b1) ? ACK_DELAY : ack_fall_delay)) begin
         pwr_sw_ack <= (pwr_sw_req === 1'b1);
         if (pwr_sw_req === 1'b1) begin
           ack_rise_cycle = cycle;
@@ -1026,13 +1098,14 @@ module rrm_top_tb;
       // transfers: a read sees the value before a write at the same edge
       if (r_fire) begin
         expect_rresp = (reg_kind(axi_araddr) == KIND_UNMAPPED) ? RESP_SLVERR : RESP_OKAY;
-        expect_rdata_known = (reg_kind(axi_araddr) == KIND_RW || reg_kind(axi_araddr) == KIND_UNMAPPED);
+        expect_rdata_known = (reg_kind(axi_araddr) == KIND_RW || reg_kind(axi_araddr) == KIND_UNMAPPED ||
+                              reg_kind(axi_araddr) == KIND_WO);
         expect_rdata = shadow_read(axi_araddr);
         ar_count++;
       end
       if (w_fire) begin
         case (reg_kind(axi_awaddr))
-          KIND_RW, KIND_COUNTER: expect_bresp = RESP_OKAY;
+          KIND_RW, KIND_COUNTER, KIND_WO: expect_bresp = RESP_OKAY;
           default: expect_bresp = RESP_SLVERR;
         endcase
         shadow_write(axi_awaddr, axi_wdata, axi_wstrb);
@@ -1314,9 +1387,14 @@ module rrm_top_tb;
   task automatic check_status(input int on_expect);
     logic [31:0] value;
     int age;
+    bit hold_judged;
+    hold_judged = cycle >= hold_judge_from + STATUS_LAG;
     axi_read(ADDR_STATUS, value);
-    if (value[31:17] != '0) begin
+    if (value[31:18] != '0) begin
       fail($sformatf("STATUS %h has bits outside its fields", value));
+    end
+    if (hold_judged && value[17] != hold_on) begin
+      fail($sformatf("STATUS[17] %0b, grant hold expected %0b", value[17], hold_on));
     end
     if (on_expect >= 0 && value[16] != on_expect[0]) begin
       fail($sformatf("STATUS[16] %0b, expected %0d", value[16], on_expect));
@@ -1335,17 +1413,29 @@ module rrm_top_tb;
     end
   endtask
 
-  task automatic power_up();
+  task automatic resume();
+    axi_write(ADDR_RESUME, 32'h1);
+  endtask
+
+  // Firmware releases the grant hold before it asks for power
+  task automatic power_up(input bit release_hold = 1'b1);
+    if (release_hold) begin
+      resume();
+    end
+    set_grants(PW_UNSURE);
+    set_beats(PW_UNSURE);
+    pwr_req_expect = 2;
+    axi_write(ADDR_PWR_CTRL, 32'h1);
+    wait_power_on();
+  endtask
+
+  task automatic wait_power_on();
     logic [31:0] value;
     int state;
     int last_state;
     int polls;
     bit seen_settle;
     seen_settle = 1'b0;
-    set_grants(PW_UNSURE);
-    set_beats(PW_UNSURE);
-    pwr_req_expect = 2;
-    axi_write(ADDR_PWR_CTRL, 32'h1);
     last_state = PS_OFF;
     polls = 0;
     do begin
@@ -1424,6 +1514,49 @@ module rrm_top_tb;
   task automatic request_slot(input int threshold, output int id);
     request(threshold);
     take_grant(id);
+  endtask
+
+  // Requests wait while the hold is on, and STATUS shows it
+  task automatic expect_hold(input int wait_cycles, input int on_expect);
+    int requests;
+    requests = req_queue.size();
+    if (!hold_on) begin
+      fail("bench: grant hold expected on");
+    end
+    cycles(wait_cycles);
+    if (grant_log.size() != 0 || req_queue.size() != requests) begin
+      fail("slot granted before RESUME");
+    end
+    if (requests > 0 && slot_req_valid !== 1'b1) begin
+      fail("bench: no request waiting through the hold");
+    end
+    check_status(on_expect);
+  endtask
+
+  // One pass for every id whose codeword was aborted, as a sequencer that was never told would send
+  task automatic stale_passes(input int beats, output int sent);
+    sent = 0;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 16; s++) begin
+      if (owner[s] != null && owner[s].aborted && slot_state[s] == SLOT_FREE) begin
+        make_base(s, beats);
+        send_pass(s, s, owner[s].model.passes_done % 16, beats);
+        sent += beats;
+      end
+    end
+    wait_channels_idle();
+    cycles(10);
+  endtask
+
+  // Beats for freed ids are dropped and counted, exactly
+  task automatic expect_stale_dropped(input int beats, input string where);
+    int sent;
+    axi_write(ADDR_DROP_COUNT, 32'h0);
+    stale_passes(beats, sent);
+    if (sent == 0 || drop_count != sent || drop_extra != 0) begin
+      fail($sformatf("bench: %0d stale beats sent, model counts %0d dropped", sent, drop_count));
+    end
+    check_counters(where);
   endtask
 
   logic [31:0] base_pattern[16][$];
@@ -1633,6 +1766,9 @@ module rrm_top_tb;
     issued = 0;
     workload_dispatched = 0;
     workload_done = 0;
+
+    // peak power case: every clock gate held open
+    axi_write(ADDR_CTRL, 32'h1);
     power_up();
     program_inc_table(0);
     ports_go();
@@ -1860,7 +1996,7 @@ module rrm_top_tb;
     int id;
     beat_t item;
     slot_record first_record;
-    power_up();
+    power_up(1'b0);
     axi_write(ADDR_QUIET, 32'h30);
     program_inc_table(1);
     item.slot = 4'd15;
@@ -1874,9 +2010,21 @@ module rrm_top_tb;
     cycles(10);
     check_counters("stray beat before the grants");
 
+    // no grant after power-on until RESUME
     dec_mode[0] = DEC_LOW;
     dec_mode[1] = DEC_LOW;
-    take_all_slots(3, ids);
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 16; n++) begin
+      request(3);
+    end
+    expect_hold(100, 1);
+    resume();
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 16; n++) begin
+      take_grant(ids[n]);
+    end
+    cycles(STATUS_LAG);
+    check_status(1);
     send_codeword(0, 0, 2, 32);
     send_codeword(1, 1, 3, 64, 4);
     /*verilator unroll_disable*/
@@ -1889,16 +2037,28 @@ module rrm_top_tb;
     chan_flush();
     model_core_reset();
     cycles(6);
+
+    // RESUME while the core is in reset is lost
+    resume();
+    if (resumes_lost != 1) begin
+      fail("bench: RESUME write not inside the core reset");
+    end
+    cycles(10);
     clear_stats();
     chan_queue[7].push_back(item);
     request(3);
     ports_go();
     cycles(2);
     rst_n = 1'b1;
-    take_grant(id);
-    if (core_ready_cycle < 0 || chan_first[7] != core_ready_cycle || req_accept_cycle != core_ready_cycle) begin
-      fail("beat or request not taken in the first cycle after core reset");
+    cycles(4);
+    if (core_ready_cycle < 0 || chan_first[7] != core_ready_cycle) begin
+      fail("beat not taken in the first cycle after core reset");
     end
+
+    // the request waits for a RESUME after the reset, longer than the quiet time
+    expect_hold(80, 1);
+    resume();
+    take_grant(id);
     if (id != 0) begin
       fail($sformatf("first grant after core reset is slot %0d, expected 0", id));
     end
@@ -2029,12 +2189,98 @@ module rrm_top_tb;
     axi_write(ADDR_LOST_COUNT, 32'h0);
     check_counters("lost count cleared");
 
-    power_up();
+    // the old owners' passes are dropped while off and while the hold is on
+    expect_stale_dropped(6, "stale passes while off");
+    power_up(1'b0);
+    expect_stale_dropped(9, "stale passes in the hold");
+    expect_hold(40, 1);
+    resume();
     take_grant(id);
     record = owner[id];
     send_codeword(4, id, 2, 40);
     wait_released(record);
     check_counters("axi reset end");
+    slow_switch_reset();
+  endtask
+
+  // A short AXI reset with the acknowledge left high by a slow switch, and power asked for at once
+  task automatic slow_switch_reset();
+    slot_record record;
+    logic [31:0] value;
+    int state;
+    int id;
+    int write_axi;
+    int rise_after;
+    request_slot(2, id);
+    record = owner[id];
+    make_base(id, 24);
+    send_pass(3, id, 0, 24);
+    wait_channels_idle();
+    cycles(10);
+
+    ack_fall_delay = SLOW_FALL;
+    axi_step();
+    axi_aresetn = 1'b0;
+    set_grants(PW_UNSURE);
+    set_beats(PW_UNSURE);
+    pwr_req_expect = 2;
+    model_abort();
+    repeat (3) axi_step();
+    axi_aresetn = 1'b1;
+    pwr_req_expect = 0;
+    axi_write(ADDR_PWR_CTRL, 32'h1);
+    write_axi = last_w_fire_axi;
+    axi_write(ADDR_PWR_ACK_TIMEOUT, 32'd40);
+    set_grants(PW_OFF);
+    set_beats(PW_OFF);
+
+    // the request stays low in OFF, with no time-out, until the acknowledge falls
+    while (!(ack_fall_axi > write_axi)) begin
+      read_pwr_status(state, value);
+      if (state != PS_OFF || value[10:8] != '0) begin
+        fail($sformatf("PWR_STATUS %h with the acknowledge still high from the last power-up", value));
+      end
+      check_status(0);
+      if (dec_valid != '0) begin
+        fail("decoder word from an isolated instance");
+      end
+      if (axi_cycle - write_axi > SLOW_FALL + 40) begin
+        fail("bench: the slow switch never dropped its acknowledge");
+      end
+    end
+    $display("slow switch: acknowledge fell %0d axi_aclk cycles after PWR_CTRL", ack_fall_axi - write_axi);
+    if (ack_fall_axi - write_axi < SLOW_FALL - 20) begin
+      fail("bench: acknowledge fell early");
+    end
+    ack_fall_delay = ACK_DELAY;
+    pwr_req_expect = 2;
+    set_grants(PW_UNSURE);
+    set_beats(PW_UNSURE);
+    while (!(req_rise_axi > write_axi)) begin
+      axi_step();
+      if (axi_cycle - ack_fall_axi > 20) begin
+        fail("pwr_sw_req never rose after the acknowledge fell");
+      end
+    end
+    rise_after = req_rise_axi - ack_fall_axi;
+    $display("slow switch: request rose %0d axi_aclk cycles after the acknowledge fell", rise_after);
+    if (rise_after < 2) begin
+      fail($sformatf("pwr_sw_req rose %0d axi_aclk cycles after the acknowledge fell, before it was synchronized",
+                     rise_after));
+    end
+    wait_power_on();
+    expect_sticky(PS_ON, 3'b000);
+
+    // the abort set the hold again
+    expect_stale_dropped(5, "stale passes after the short reset");
+    request(2);
+    expect_hold(20, 1);
+    resume();
+    take_grant(id);
+    record = owner[id];
+    send_codeword(6, id, 2, 30, 3);
+    wait_released(record);
+    check_counters("slow switch end");
   endtask
 
   // Acknowledge lost while on, then one that never rises
@@ -2070,8 +2316,15 @@ module rrm_top_tb;
     axi_write(ADDR_PWR_CTRL, 32'h0);
     cycles(20);
     expect_sticky(PS_OFF, 3'b000);
-    power_up();
-    request_slot(3, id);
+
+    // the abort set the hold: old passes dropped and counted, requests wait for RESUME
+    expect_stale_dropped(7, "stale passes while off");
+    power_up(1'b0);
+    expect_stale_dropped(4, "stale passes in the hold");
+    request(3);
+    expect_hold(60, 1);
+    resume();
+    take_grant(id);
     record = owner[id];
     send_codeword(5, id, 3, 24, 4);
     wait_released(record);
@@ -2114,6 +2367,74 @@ module rrm_top_tb;
     send_codeword(6, id, 2, 33, 9);
     wait_released(record);
     check_counters("ack fault end");
+
+    // failed power-ups: the acknowledge dips in SETTLE, then falls in RESET
+    power_down();
+    request(2);
+    failed_power_up(32'h60, 40, SW_DIP, SLOW_FALL);
+    failed_power_up(32'h8, 9, SW_DROP, ACK_DELAY);
+    axi_write(ADDR_PWR_SETTLE, 32'h10);
+    power_up();
+    take_grant(id);
+    record = owner[id];
+    send_codeword(8, id, 2, 21, 5);
+    wait_released(record);
+    check_counters("failed power-up end");
+  endtask
+
+  // A power-up whose acknowledge falls after it rose, before ON: an abort that keeps isolation on
+  task automatic failed_power_up(input logic [31:0] settle, input int fault_after, input switch_mode_t fault,
+                                 input int fall_delay);
+    logic [31:0] value;
+    logic [31:0] status;
+    int state;
+    int wait_low_reads;
+    bit done;
+    axi_write(ADDR_PWR_SETTLE, settle);
+    ack_fall_delay = fall_delay;
+    fault_mode = fault;
+    fault_after_rise = fault_after;
+    pwr_req_expect = 2;
+    axi_write(ADDR_PWR_CTRL, 32'h1);
+    wait_low_reads = 0;
+    done = 1'b0;
+    while (!done) begin
+      read_pwr_status(state, value);
+      axi_read(ADDR_STATUS, status);
+      if (state == PS_ON || state == PS_DRAIN || status[16]) begin
+        fail($sformatf("isolation released in a failed power-up (PWR_STATUS %h, STATUS %h)", value, status));
+      end
+      if (state == PS_WAIT_LOW) begin
+        if (value[10:8] != 3'b100) begin
+          fail($sformatf("PWR_STATUS %h in WAIT_LOW after the acknowledge fell", value));
+        end
+        wait_low_reads++;
+        pwr_req_expect = 0;
+      end
+      if (state == PS_OFF && value[10]) begin
+        if (fault == SW_DIP && (pwr_sw_ack === 1'b1 || axi_cycle - ack_fall_axi < 3)) begin
+          fail("WAIT_LOW left with the acknowledge still high");
+        end
+        done = 1'b1;
+      end
+      if (state == PS_OFF && !value[10] && fault_after_rise < 0) begin
+        fail($sformatf("PWR_STATUS %h, failed power-up not flagged", value));
+      end
+    end
+    pwr_req_expect = 0;
+    $display("failed power-up with PWR_SETTLE %0d: WAIT_LOW read %0d times", settle, wait_low_reads);
+    if (fault == SW_DIP && wait_low_reads < 10) begin
+      fail("WAIT_LOW not held while the acknowledge stayed high");
+    end
+    expect_sticky(PS_OFF, 3'b100);
+    model_abort();
+    cycles(2 * ABORT_UNCERTAINTY + STATUS_LAG);
+    check_status(0);
+    switch_mode = SW_NORMAL;
+    ack_fall_delay = ACK_DELAY;
+    axi_write(ADDR_PWR_CTRL, 32'h0);
+    cycles(20);
+    expect_sticky(PS_OFF, 3'b000);
   endtask
 
   // A pass beyond the threshold, stray beats in the quiet time, and length errors
@@ -2197,15 +2518,15 @@ module rrm_top_tb;
   task automatic test_registers();
     logic [11:0] rw_addrs[6] = '{ADDR_CTRL, ADDR_PWR_SETTLE, ADDR_PWR_ACK_TIMEOUT, ADDR_PWR_DOWN_TIMEOUT, ADDR_QUIET,
                                  ADDR_INC};
-    logic [11:0] unmapped[8] = '{12'h02C, 12'h030, 12'h0FC, 12'h140, 12'h200, 12'h404, 12'h800, 12'hFFC};
+    logic [11:0] unmapped[8] = '{12'h034, 12'h030, 12'h0FC, 12'h140, 12'h200, 12'h404, 12'h800, 12'hFFC};
     logic [31:0] value;
     beat_t item;
     int id;
     slot_record record;
 
-    // reset values
+    // reset values, with the grant hold set by the core reset
     expect_read(ADDR_CTRL, 32'h0, "CTRL");
-    expect_read(ADDR_STATUS, 32'h0, "STATUS");
+    expect_read(ADDR_STATUS, 32'h0002_0000, "STATUS");
     expect_read(ADDR_PWR_CTRL, 32'h0, "PWR_CTRL");
     expect_read(ADDR_PWR_STATUS, 32'h0, "PWR_STATUS");
     expect_read(ADDR_PWR_SETTLE, 32'h10, "PWR_SETTLE");
@@ -2246,7 +2567,7 @@ module rrm_top_tb;
 
     // read-only and unmapped addresses
     axi_write(ADDR_STATUS, 32'hFFFF_FFFF);
-    expect_read(ADDR_STATUS, 32'h0, "STATUS");
+    expect_read(ADDR_STATUS, 32'h0002_0000, "STATUS");
     axi_write(ADDR_PWR_STATUS, 32'hFFFF_FFFF);
     expect_sticky(PS_OFF, 3'b000);
     /*verilator unroll_disable*/
@@ -2255,6 +2576,13 @@ module rrm_top_tb;
       axi_read(unmapped[n], value);
     end
     axi_read(ADDR_QUIET, value);
+
+    // RESUME answers OKAY, reads 0 and clears STATUS[17]
+    expect_read(ADDR_RESUME, 32'h0, "RESUME");
+    resume();
+    expect_read(ADDR_RESUME, 32'h0, "RESUME");
+    cycles(RESUME_DELAY + STATUS_LAG);
+    expect_read(ADDR_STATUS, 32'h0, "STATUS");
 
     // a write that waits for its response, then a read that waits for its data
     begin
@@ -2698,7 +3026,7 @@ module rrm_top_tb;
       slot_state[s] = SLOT_FREE;
       free_cycle[s] = 0;
       free_uncertainty[s] = 0;
-      quiet_exempt[s] = 1'b1;
+      quiet_optional[s] = 1'b1;
       owner[s] = null;
     end
     /*verilator unroll_disable*/

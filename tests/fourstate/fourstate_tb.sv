@@ -383,6 +383,7 @@ module fourstate_tb;
   localparam [11:0] PWR_SETTLE       = 12'h010;
   localparam [11:0] QUIET            = 12'h01C;
   localparam [11:0] DROP_COUNT       = 12'h020;
+  localparam [11:0] RESUME           = 12'h02C;
   localparam [11:0] INC_BASE         = 12'h100;
   localparam integer AXI_WAIT        = 200;
 
@@ -628,7 +629,10 @@ module fourstate_tb;
     end
 
     // OFF: BEATS DROPPED, REQUESTS WAIT
+    // The core reset set the grant hold. It is released here, so that only the power state holds
+    // the request below.
     note_check(INGRESS_OFF);
+    axi_write(INGRESS_OFF, RESUME, 32'h1, 2'b00);
     for (int beat = 0; beat < 3; beat++) begin
       send_beat(CHANNEL, 4'd2, 4'd0, beat[8:0], 32'hA5A5_0000 + beat, beat == 2);
     end
