@@ -379,6 +379,7 @@ module rrm_top (
   wire [7:0]    raw_st_error;
   wire [15:0]   raw_scan_out;
   wire [15:0]   clamped_scan_out;
+  reg  [7:0]    inst_cg_force;
 
   assign clamp_iso_n     = iso_n | scan_mode;
   assign scan_out[19:16] = 4'b0000;
@@ -403,6 +404,17 @@ module rrm_top (
       end
 
       assign inst_rst_n[inst] = inst_reset_n;
+
+      // GATE FORCE
+      // cg_force reaches the clock gates at the root of the instance's tree, about 360 ps ahead of
+      // its registers, so it is taken into the core domain at each instance first.
+      always @(posedge clk) begin
+        if (!core_rst_n) begin
+          inst_cg_force[inst] <= 1'b0;
+        end else begin
+          inst_cg_force[inst] <= cg_force;
+        end
+      end
 
       // ROOT CLOCK GATE
       // The instance resets synchronously, so its gate stays open through reset and two edges after.
@@ -438,7 +450,7 @@ module rrm_top (
   rrm_merger u_merger_0 (
     .clk       (inst_clk[0]),
     .rst_n     (inst_rst_n[0]),
-    .cg_force  (cg_force),
+    .cg_force  (inst_cg_force[0]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .scan_in   (scan_in[1:0]),
@@ -465,7 +477,7 @@ module rrm_top (
   rrm_merger u_merger_1 (
     .clk       (inst_clk[1]),
     .rst_n     (inst_rst_n[1]),
-    .cg_force  (cg_force),
+    .cg_force  (inst_cg_force[1]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .scan_in   (scan_in[3:2]),
@@ -492,7 +504,7 @@ module rrm_top (
   rrm_merger u_merger_2 (
     .clk       (inst_clk[2]),
     .rst_n     (inst_rst_n[2]),
-    .cg_force  (cg_force),
+    .cg_force  (inst_cg_force[2]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .scan_in   (scan_in[5:4]),
@@ -519,7 +531,7 @@ module rrm_top (
   rrm_merger u_merger_3 (
     .clk       (inst_clk[3]),
     .rst_n     (inst_rst_n[3]),
-    .cg_force  (cg_force),
+    .cg_force  (inst_cg_force[3]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .scan_in   (scan_in[7:6]),
@@ -546,7 +558,7 @@ module rrm_top (
   rrm_merger u_merger_4 (
     .clk       (inst_clk[4]),
     .rst_n     (inst_rst_n[4]),
-    .cg_force  (cg_force),
+    .cg_force  (inst_cg_force[4]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .scan_in   (scan_in[9:8]),
@@ -573,7 +585,7 @@ module rrm_top (
   rrm_merger u_merger_5 (
     .clk       (inst_clk[5]),
     .rst_n     (inst_rst_n[5]),
-    .cg_force  (cg_force),
+    .cg_force  (inst_cg_force[5]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .scan_in   (scan_in[11:10]),
@@ -600,7 +612,7 @@ module rrm_top (
   rrm_merger u_merger_6 (
     .clk       (inst_clk[6]),
     .rst_n     (inst_rst_n[6]),
-    .cg_force  (cg_force),
+    .cg_force  (inst_cg_force[6]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .scan_in   (scan_in[13:12]),
@@ -627,7 +639,7 @@ module rrm_top (
   rrm_merger u_merger_7 (
     .clk       (inst_clk[7]),
     .rst_n     (inst_rst_n[7]),
-    .cg_force  (cg_force),
+    .cg_force  (inst_cg_force[7]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .scan_in   (scan_in[15:14]),

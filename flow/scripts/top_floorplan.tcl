@@ -69,6 +69,31 @@ foreach row {0 1} {
 }
 
 # ROWS AND TAPS
+# The top's logic goes into the spine and the borders only. Rows beside the instances, in the
+# channels and at the die's sides, are removed, because the placer filled them with channel
+# registers and repair buffers up to 110 um from the arbiters, and the loops through the
+# arbiters then missed timing on routed parasitics.
+set halo [ord::microns_to_dbu 2]
+set instance_rows {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend instance_rows [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
+}
+set removed 0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  foreach span $instance_rows {
+    lassign $span low high
+    if {[$box yMax] > $low && [$box yMin] < $high} {
+      odb::dbRow_destroy $row
+      incr removed
+      break
+    }
+  }
+}
+puts "floorplan: $removed rows beside the instances removed"
+
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2 -halo_width_y 2
 
@@ -135,12 +160,16 @@ proc port_names {pattern} {
 }
 
 # channel ingress and slot requests on the south edge, channel 0 at the west end
+# The lanes are packed about the die's centre, 18 um each (about six M7 tracks a pin), because
+# every channel's request, grant and pop loop passes through the arbiters in the spine's centre.
+# Spread over the whole edge, channel 15's registers sat 300 um from them.
+set lane_width 18.0
 set slot_span 8.0
-place_ports [port_names slot_*] south M7 $border [expr {$border + $slot_span}]
-set lane_width [expr {($die_width - 2 * $border - $slot_span) / 16}]
+set lanes_west [expr {$die_width / 2 - 8 * $lane_width}]
+place_ports [port_names slot_*] south M7 [expr {$lanes_west - $slot_span - 1}] [expr {$lanes_west - 1}]
 set lane 0
 foreach group [ports_by_lane ch_* 16] {
-  set from [expr {$border + $slot_span + $lane * $lane_width}]
+  set from [expr {$lanes_west + $lane * $lane_width}]
   place_ports $group south M7 $from [expr {$from + $lane_width}]
   incr lane
 }
