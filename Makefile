@@ -11,6 +11,7 @@ all: ci
 
 -include flow/merger.mk
 -include flow/top.mk
+-include flow/checks.mk
 
 # FUNCTION CHECKS
 bench:

@@ -43,7 +43,8 @@ Port              Dir Width Function
 ``scan_mode``     in  1     test mode, held high for the whole of scan test
 ``scan_in``       in  20    chain inputs, ``[2i]`` and ``[2i+1]`` for ``u_merger_i``,
                             ``[19:16]`` for the top
-``scan_out``      out 20    chain outputs, same numbering, low while ``scan_mode`` is low
+``scan_out``      out 20    chain outputs, same numbering, ``[15:0]`` low while ``scan_mode`` is
+                            low
 ================= === ===== ============================================================
 
 Channel ingress (``clk``)

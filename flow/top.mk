@@ -4,7 +4,9 @@ TOP_THREADS = 4
 TOP_STAMPS = $(TOP_BUILD)/stamps
 TOP_LOGS = $(TOP_BUILD)/logs
 TOP_REPORTS = $(TOP_BUILD)/reports
-TOP_MERGER_VIEWS ?= build/rrm_merger/views
+# The back end reads the partition's final views. CI, which stops at placement, passes the
+# placed views instead (TOP_MERGER_VIEWS=build/rrm_merger/views).
+TOP_MERGER_VIEWS ?= build/rrm_merger/final_views
 TOP_RTL_DIR ?= rtl
 export TOP_BUILD TOP_MERGER_VIEWS
 
@@ -23,9 +25,13 @@ TOP_ORFS_RESULTS = $(TOP_BUILD)/orfs/results/asap7/rrm_top/base
 TOP_ORFS_REPORTS = $(TOP_BUILD)/orfs/reports/asap7/rrm_top/base
 
 TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+TOP_CORNERS = flow/scripts/top_corners.tcl $(TOP_SETUP)
 TOP_SDC = constraints/rrm_top_func.sdc constraints/rrm_top_func_off.sdc constraints/rrm_top_scan_shift.sdc
 TOP_SETUP = flow/scripts/top_setup.tcl
-TOP_VIEWS = $(TOP_MERGER_VIEWS)/rrm_merger.lef $(TOP_MERGER_VIEWS)/rrm_merger_ss.lib $(TOP_MERGER_VIEWS)/rrm_merger_ff.lib
+# Synthesis and the floorplan take the partition as a black box with its pins and outline, so
+# only its abstract reruns them. The timing views enter at the clock tree.
+TOP_VIEWS = $(TOP_MERGER_VIEWS)/rrm_merger.lef
+TOP_LIBS = $(TOP_MERGER_VIEWS)/rrm_merger_ss.lib $(TOP_MERGER_VIEWS)/rrm_merger_ff.lib
 
 # CONTENT STAMPS
 # A stamp changes only when the text of its inputs changes, so a fresh checkout with new dates
@@ -56,7 +62,22 @@ $(TOP_STAMPS)/place: top-force
 	$(call top_stamp,flow/scripts/top_place.tcl $(TOP_SETUP) $(TOP_SDC))
 
 $(TOP_STAMPS)/groute: top-force
-	$(call top_stamp,flow/scripts/top_groute.tcl $(TOP_SETUP))
+	$(call top_stamp,flow/scripts/top_groute.tcl $(TOP_CORNERS))
+
+$(TOP_STAMPS)/stitch: top-force
+	$(call top_stamp,flow/scripts/top_stitch.tcl $(TOP_SETUP) constraints/rrm_top_func.sdc)
+
+$(TOP_STAMPS)/cts: top-force
+	$(call top_stamp,flow/scripts/top_cts.tcl flow/scripts/top_clock_report.tcl $(TOP_CORNERS) $(TOP_SDC) $(TOP_LIBS) $(TOP_MERGER_VIEWS)/rrm_merger_insertion_ss.txt $(TOP_MERGER_VIEWS)/rrm_merger_insertion_ff.txt)
+
+$(TOP_STAMPS)/route: top-force
+	$(call top_stamp,flow/scripts/top_route.tcl $(TOP_CORNERS))
+
+$(TOP_STAMPS)/final: top-force
+	$(call top_stamp,flow/scripts/top_final.tcl flow/scripts/top_clock_report.tcl $(TOP_CORNERS) $(TOP_SDC))
+
+$(TOP_STAMPS)/gds: top-force
+	$(call top_stamp,$(TOP_LAYOUT) $(TOP_MERGER_GDS))
 
 $(TOP_STAMPS)/grid-early: top-force
 	$(call top_stamp,scripts/grid_early.tcl $(TOP_SETUP))
@@ -91,9 +112,68 @@ top-place: $(TOP_BUILD)/5_place.odb
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb $(TOP_STAMPS)/place
 	$(TOP_OPENROAD) flow/scripts/top_place.tcl > $(TOP_LOGS)/5_place.log 2>&1 || { tail -30 $(TOP_LOGS)/5_place.log; exit 1; }
 
+top-stitch: $(TOP_BUILD)/5_1_stitch.odb
+$(TOP_BUILD)/5_1_stitch.odb: $(TOP_BUILD)/5_place.odb $(TOP_STAMPS)/stitch
+	$(TOP_OPENROAD) flow/scripts/top_stitch.tcl > $(TOP_LOGS)/5_1_stitch.log 2>&1 || { tail -30 $(TOP_LOGS)/5_1_stitch.log; exit 1; }
+
+# The partition's mean insertion delay, one corner a session, for the top's tree to balance to.
+$(TOP_MERGER_VIEWS)/rrm_merger_insertion_%.txt: build/rrm_merger/6_final.odb flow/scripts/merger_insertion.tcl
+	MERGER_CORNER=$(shell echo $* | tr a-z A-Z) openroad -no_init -no_splash -exit flow/scripts/merger_insertion.tcl > build/rrm_merger/logs/insertion_$*.log 2>&1 || { tail -30 build/rrm_merger/logs/insertion_$*.log; exit 1; }
+
+top-cts: $(TOP_BUILD)/5_2_cts.odb
+$(TOP_BUILD)/5_2_cts.odb: $(TOP_BUILD)/5_1_stitch.odb $(TOP_STAMPS)/cts
+	$(TOP_OPENROAD) flow/scripts/top_cts.tcl > $(TOP_LOGS)/5_2_cts.log 2>&1 || { tail -30 $(TOP_LOGS)/5_2_cts.log; exit 1; }
+
 top-groute: $(TOP_BUILD)/6_groute.odb
-$(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/5_place.odb $(TOP_STAMPS)/groute
+$(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/5_2_cts.odb $(TOP_STAMPS)/groute
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(TOP_THREADS) -exit flow/scripts/top_groute.tcl > $(TOP_LOGS)/6_groute.log 2>&1 || { tail -30 $(TOP_LOGS)/6_groute.log; exit 1; }
+
+top-route: $(TOP_BUILD)/6_1_route.odb
+$(TOP_BUILD)/6_1_route.odb: $(TOP_BUILD)/6_groute.odb $(TOP_STAMPS)/route
+	$(TOP_OPENROAD) flow/scripts/top_route.tcl > $(TOP_LOGS)/6_1_route.log 2>&1 || { tail -30 $(TOP_LOGS)/6_1_route.log; exit 1; }
+
+# The final stage writes the database, the DEF that the GDS is streamed from, the netlist and
+# the SPEF.
+top-final: $(TOP_BUILD)/6_final.odb
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_1_route.odb $(TOP_STAMPS)/final
+	$(TOP_OPENROAD) flow/scripts/top_final.tcl > $(TOP_LOGS)/6_final.log 2>&1 || { tail -30 $(TOP_LOGS)/6_final.log; exit 1; }
+
+# The instances' cells come from the partition's own GDS. KLayout reads the LEF paths of the
+# .lyt relative to the DEF's folder, so the layer file is written beside the DEF.
+TOP_LAYOUT = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+TOP_MERGER_GDS = build/rrm_merger/6_final.gds
+top-gds: $(TOP_BUILD)/6_final.gds
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_MERGER_GDS) $(TOP_STAMPS)/gds
+	rm -f $@
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_LAYOUT) \
+	  --output $(TOP_BUILD)/6_final.lyt --reference-dir $(TOP_BUILD) \
+	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(abspath $(TOP_MERGER_VIEWS))/rrm_merger.lef
+	klayout -zz -rd design_name=rrm_top -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(TOP_MERGER_GDS))" \
+	  -rd seal_file="" -rd out_file=$(TOP_BUILD)/6_final.new.gds \
+	  -rd tech_file=$(TOP_BUILD)/6_final.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/6_gds.log 2>&1 || { tail -30 $(TOP_LOGS)/6_gds.log; exit 1; }
+	! grep -i -E 'warn|error' $(TOP_LOGS)/6_gds.log | grep -v -E 'DEF UNITS does not match'
+	mv $(TOP_BUILD)/6_final.new.gds $@
+
+# Shift simulation of the final top with every instance's final netlist, all twenty chains at once.
+TOP_MERGER_NETLIST ?= build/rrm_merger/6_final.v
+
+$(TOP_STAMPS)/scan_sim: top-force
+	$(call top_stamp,tests/scan/top_scan_shift.sh tests/scan/top_scan_tb.sv tb/models/rrm_kit_cells.v tb/models/fakeram_256x64.v)
+
+top-scan-sim: $(TOP_BUILD)/6_final.v $(TOP_MERGER_NETLIST) $(TOP_STAMPS)/scan_sim
+	@mkdir -p $(TOP_LOGS)
+	bash tests/scan/top_scan_shift.sh $(TOP_BUILD)/6_final.v $(TOP_MERGER_NETLIST)
+	! bash tests/scan/top_scan_shift.sh $(TOP_BUILD)/6_final.v $(TOP_MERGER_NETLIST) --broken > $(TOP_LOGS)/scan_sim_broken.log 2>&1
+	grep -q '^SCAN FAIL' $(TOP_LOGS)/scan_sim_broken.log
+
+.PHONY: top-stitch top-cts top-route top-final top-gds top-signoff top-scan-sim
+top-signoff: $(TOP_BUILD)/6_final.gds
+	signoff run signoff/rrm_top.toml -j $(TOP_THREADS) --out build/signoff/rrm_top
 
 # Static drop of the top's grid from its bumps, with the top's cells where placement put them.
 top-grid: $(TOP_REPORTS)/grid_early.rpt

@@ -380,8 +380,13 @@ module rrm_top (
   wire [15:0]   raw_scan_out;
   wire [15:0]   clamped_scan_out;
   reg  [7:0]    inst_cg_force;
+  wire [15:0]   inst_scan_in;
 
   assign clamp_iso_n     = iso_n | scan_mode;
+
+  // Held low outside scan mode. The scan pins are on the east edge, up to 600 um from an
+  // instance, too far for the functional input budget.
+  assign inst_scan_in    = scan_in[15:0] & {16{scan_mode}};
   assign scan_out[19:16] = 4'b0000;
 
   genvar inst;
@@ -453,7 +458,7 @@ module rrm_top (
     .cg_force  (inst_cg_force[0]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
-    .scan_in   (scan_in[1:0]),
+    .scan_in   (inst_scan_in[1:0]),
     .scan_out  (raw_scan_out[1:0]),
     .in_valid  (in_valid[0]),
     .in_ready  (raw_in_ready[0]),
@@ -480,7 +485,7 @@ module rrm_top (
     .cg_force  (inst_cg_force[1]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
-    .scan_in   (scan_in[3:2]),
+    .scan_in   (inst_scan_in[3:2]),
     .scan_out  (raw_scan_out[3:2]),
     .in_valid  (in_valid[1]),
     .in_ready  (raw_in_ready[1]),
@@ -507,7 +512,7 @@ module rrm_top (
     .cg_force  (inst_cg_force[2]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
-    .scan_in   (scan_in[5:4]),
+    .scan_in   (inst_scan_in[5:4]),
     .scan_out  (raw_scan_out[5:4]),
     .in_valid  (in_valid[2]),
     .in_ready  (raw_in_ready[2]),
@@ -534,7 +539,7 @@ module rrm_top (
     .cg_force  (inst_cg_force[3]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
-    .scan_in   (scan_in[7:6]),
+    .scan_in   (inst_scan_in[7:6]),
     .scan_out  (raw_scan_out[7:6]),
     .in_valid  (in_valid[3]),
     .in_ready  (raw_in_ready[3]),
@@ -561,7 +566,7 @@ module rrm_top (
     .cg_force  (inst_cg_force[4]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
-    .scan_in   (scan_in[9:8]),
+    .scan_in   (inst_scan_in[9:8]),
     .scan_out  (raw_scan_out[9:8]),
     .in_valid  (in_valid[4]),
     .in_ready  (raw_in_ready[4]),
@@ -588,7 +593,7 @@ module rrm_top (
     .cg_force  (inst_cg_force[5]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
-    .scan_in   (scan_in[11:10]),
+    .scan_in   (inst_scan_in[11:10]),
     .scan_out  (raw_scan_out[11:10]),
     .in_valid  (in_valid[5]),
     .in_ready  (raw_in_ready[5]),
@@ -615,7 +620,7 @@ module rrm_top (
     .cg_force  (inst_cg_force[6]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
-    .scan_in   (scan_in[13:12]),
+    .scan_in   (inst_scan_in[13:12]),
     .scan_out  (raw_scan_out[13:12]),
     .in_valid  (in_valid[6]),
     .in_ready  (raw_in_ready[6]),
@@ -642,7 +647,7 @@ module rrm_top (
     .cg_force  (inst_cg_force[7]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
-    .scan_in   (scan_in[15:14]),
+    .scan_in   (inst_scan_in[15:14]),
     .scan_out  (raw_scan_out[15:14]),
     .in_valid  (in_valid[7]),
     .in_ready  (raw_in_ready[7]),

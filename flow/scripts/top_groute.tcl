@@ -1,6 +1,9 @@
-source flow/scripts/top_setup.tcl
-load_top_db $build/5_place.odb
+source flow/scripts/top_corners.tcl
+load_top_db $build/5_2_cts.odb
+set ::clock_tree_built 1
 read_top_sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
 set reports $build/reports
 
 # ROUTING LAYERS
@@ -14,6 +17,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 tee -variable route_log [list global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $reports/6_groute_congestion.rpt -verbose]
 estimate_parasitics -global_routing
+report_corner_slacks "route, global"
 report_top_timing 6_groute_before_repair
 
 # REPAIR ON ROUTED PARASITICS
@@ -22,15 +26,16 @@ report_top_timing 6_groute_before_repair
 # routed parasitics and the changed nets are routed again.
 repair_design
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental
 estimate_parasitics -global_routing
 
 # Timing repair on routed parasitics is capped at 300 iterations. Without a cap it made no
-# progress past its first pass in 20 minutes on this design.
-repair_timing -setup -repair_tns 100 -max_iterations 300
+# progress past its first pass in 20 minutes on an earlier placement.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40
 global_route -start_incremental
-detailed_placement
+legalize
 tee -variable repaired_log [list global_route -end_incremental -verbose \
   -congestion_report_file $reports/6_groute_congestion_repaired.rpt]
 append route_log $repaired_log
@@ -46,6 +51,7 @@ if {$overflow eq ""} {
   error "global route reported no overflow figure"
 }
 estimate_parasitics -global_routing
+report_corner_slacks "route, global after repair"
 report_top_timing 6_groute
 set summary [open $reports/6_groute_wns.rpt a]
 puts $summary "global route overflow $overflow"

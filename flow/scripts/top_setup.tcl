@@ -22,13 +22,16 @@ proc set_top_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL*}
 }
 
-# Read the constraints and stop on any name that matches nothing.
+# Read the constraints and stop on any name that matches nothing. scan_en is left free in the
+# flow, so that its port gets a buffer, its 7,000 loads a tree, and shift paths are repaired with
+# the functional ones.
 proc read_top_sdc {{mode func}} {
   tee -quiet -variable sdc_log [list read_sdc constraints/rrm_top_$mode.sdc]
   puts $sdc_log
   if {[regexp -line {^.*(not found|matches nothing|no .* match).*$} $sdc_log line]} {
     error "constraint matches nothing: $line"
   }
+  unset_case_analysis [get_ports scan_en]
 }
 
 # Every endpoint must carry a timing check.
@@ -64,6 +67,13 @@ proc check_supplies {} {
   if {$open} {
     error "$open supply pins are not on their supply"
   }
+}
+
+# LEGALIZATION
+# Repair puts buffers along nets that cross an instance row, where no row exists. The nearest
+# free row is then the spine's edge, up to 115 um away, beyond the legalizer's default reach.
+proc legalize {} {
+  detailed_placement -max_displacement {250 150}
 }
 
 # DATABASE

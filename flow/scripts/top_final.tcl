@@ -1,0 +1,30 @@
+source flow/scripts/top_corners.tcl
+load_top_db $build/6_1_route.odb
+set ::clock_tree_built 1
+read_top_sdc
+set_propagated_clock [all_clocks]
+set reports $build/reports
+
+# DATABASE AND NETLIST
+# Both are written before extraction, which drops the router's patches.
+write_db $build/6_final.odb.new
+write_def $build/6_final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/6_final.v
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef -corner ss $build/6_final.spef
+read_spef -corner ff $build/6_final.spef
+
+# REPORTS
+report_corner_slacks final
+report_tns -digits 1
+source flow/scripts/top_clock_report.tcl
+report_top_timing 6_final
+report_checks -path_delay min -scenes ff -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/6_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+report_design_area
+
+file rename -force $build/6_final.odb.new $build/6_final.odb

@@ -1,0 +1,133 @@
+Flat timing, idle power and SLVT share
+======================================
+
+These are the project's own checks for what the sign-off command does not measure: timing of
+the whole hierarchy in one session, the idle share of standard-cell power, and the SLVT share of
+cells. ``flow/checks.mk`` holds their targets. The partition's data are those of its sign-off run
+(``merger-final-1``, commit 2664b4a). The top is not routed yet, so every top-level figure below
+comes from a development run on its placed database and is no sign-off result.
+
+SLVT share
+----------
+
+``scripts/slvt_share.py`` counts cells by threshold flavour in both netlists, with the
+partition counted once for each of its eight copies. Run on the partition's final netlist and the
+top's placed netlist::
+
+   level        copies      LVT      RVT     SLVT  SLVT %
+   rrm_top           1    17573    19459      434     1.2
+   rrm_merger        8     5808    14371     1109     5.2
+   total                  64037   134427     9306     4.5
+
+``make slvt-share`` itself fails today, because ``build/rrm_top/6_final.v`` does not exist yet.
+The known-bad netlist ``tests/cases/slvt_heavy.v`` (half of the partition's cells SLVT) fails as
+it should::
+
+   FAIL rrm_merger SLVT share 50.0% is above 25%
+   FAIL total SLVT share 48.5% is above 25%
+   slvt_share: 2 failures
+
+A truncated netlist stops with ``FAIL ...: text outside any module`` and nothing counted.
+
+Idle power
+----------
+
+The partition's final netlist is simulated in Icarus with cell models written by Yosys from the
+kit's Liberty. Each run measures a 400-cycle window at 1.0 GHz, and OpenSTA takes power from its
+VCD at the typical corner with the partition's SPEF. The idle window follows reset with no beat and
+``cg_force`` low. The full-load window has slot 0 draining while the second pass of slot 1 is
+added at one beat a cycle, with ``cg_force`` high. Standard cells are the kit's cells, so the
+eight SRAMs are left out.
+
+=============== ========== ========== ========== ========== ===========
+Window          Beats      Words      Cells (mW) Leakage    Idle / full
+=============== ========== ========== ========== ========== ===========
+full load       400        400        14.036     0.025
+idle            0          0          0.979      0.030      6.98%
+idle, gates on  0          0          8.861      0.027      63.13%
+=============== ========== ========== ========== ========== ===========
+
+Every pin of the partition had activity from the VCD (77,295 pins). The full-load figure agrees
+with the sign-off run's own workload (12.7 mW of sequential, combinational and clock power), which
+is not a peak load. The last row is the known-bad case ``tests/cases/idle_cg_force.args``, which
+holds every clock gate open in the idle run and fails::
+
+   POWER rrm_merger idle 8.8612 mW full 14.0356 mW ratio 63.13% idle leakage 0.0266 mW
+   FAIL idle power is 63.13% of full load, above 15%
+
+The partition's idle run keeps its clock running. At the top, the root gate of an idle instance
+closes, so the total takes the partition's idle leakage alone whenever the top's idle run shows no
+instance clock edge.
+
+The top's bench (``tests/power/top_power_tb.sv``) powers the instances up over AXI4-Lite, releases
+the grant hold and then runs the same two windows. At full load, eight one-pass codewords drain
+through both decoder ports while eight more slots take beats on the other eight channels. On the
+placed top without parasitics it gave 3,200 beats and 800 words in the full window, and::
+
+   POWER rrm_top idle 17.4314 mW full 26.9981 mW ratio 64.57% idle leakage 0.0584 mW development
+
+On the global route database with parasitics estimated from placement, the same runs gave::
+
+   POWER rrm_top idle 138.5060 mW full 162.2557 mW ratio 85.36% idle leakage 0.1105 mW development
+   instance clock edges in the top idle window: 0, partition idle taken as 0.0300 mW
+
+Neither top figure means much. Both databases predate the top's clock tree, so the ports ``clk``
+and ``axi_aclk`` drive every sink through one net and internal power is taken at slews of more than
+a nanosecond. The idle run does show that the root gates stop all eight instance clocks (3,200
+edges in the full window, none in the idle one). The top must be measured again once it is routed,
+before the total is judged.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` links the top with the partition's netlist for each of the eight
+instances and reads the partition's SPEF for each with ``read_spef -path``. With the top's
+placed netlist and no top SPEF, a full-size session of 207,834 leaf cells took 3 min 2 s on four
+threads for func at SS.
+
+=============================== ============ ============ ======== ======== ===============
+Run                             Setup (ps)   Hold (ps)    Unconst. Time     Top parasitics
+=============================== ============ ============ ======== ======== ===============
+func SS                         -2348.7      -3086.5      0        3:02     none
+func SS, tightened clock        -2464.9      -3086.5      0        3:27     none
+func_off SS                     -2348.7      -3022.0      0        1:50     none
+scan_shift FF                   +3848.1      -1124.7      46,904   1:38     none
+func SS, global route database  -11336.3     -12700.3     0        3:24     estimated
+=============================== ============ ============ ======== ======== ===============
+
+The slacks come from the top's unbuilt clock tree and say nothing about the design. The last row
+read the global route database with parasitics estimated from placement. Every driver then had
+parasitics (``parasitics: 0 drivers unannotated, 0 partially``), and ``clk`` reached the root
+gates 10.9 ns late through its one unbuffered net. The tightened clock of
+``tests/cases/flat_tight_clock.sdc`` raised the violating endpoints at SS from 25,461 to 40,009.
+A missing SPEF stops the script before anything is read (``FAIL missing input``).
+
+Two results need a look on the routed top:
+
+- In func_off all 44,664 unconstrained endpoints are registers and SRAM pins of the instances,
+  whose clocks are stopped by the case on the root gates. The script counts them apart and fails
+  only on those of the top, of which there were none.
+- In scan_shift every register of the instances and the collection buffer registers of
+  ``u_release_arb`` are unconstrained, with ``scan_out`` too. The partition timed alone in
+  scan_shift also shows 3,651 unconstrained endpoints. We have not found the cause yet.
+
+Floorplan checks on other databases
+-----------------------------------
+
+``scripts/check_floorplan.tcl`` now reads the database named by ``MERGER_CHECK_DB`` and otherwise
+``build/rrm_merger/5_place.odb`` as before. ``scripts/check_top_floorplan.tcl`` already took
+``TOP_CHECK_DB``. On the partition's final database the check fails::
+
+   utilization 94.6% (target 54.0%)
+   FAIL utilization 94.6% is more than 1.0 points from 54.0%
+   FAIL SRAM rows stand 0.000 um apart, less than 0.048 um
+
+The utilization counts every instance, so the fill and decap of the final database are counted
+too. The top check passes on the global route database, with every channel 11.964 um wide.
+
+Not run or not checked
+----------------------
+
+- Flat timing at FF for func and func_off, and at SS for scan_shift, was not run.
+- No flat, power or SLVT figure of the routed top exists. The total idle share is not measured.
+- The power windows are 400 cycles of one workload each. Glitches are not counted.
