@@ -51,12 +51,22 @@ print-ci-stages:
 ci: $(CI_STAGES)
 
 # SIGN-OFF
-# The partition runs from a clean checkout to GDS and its whole sign-off. The top stops at global
-# route, so its whole run, the flat timing and the idle power script are not run yet.
-signoff:
-	$(MAKE) ci
-	$(MAKE) merger-gds merger-scan-sim merger-final-views
+# Every level from a clean checkout to GDS, the sign-off command on each, and the own scripts.
+# The build steps stop at the first failure. The checks all run, and the target fails at the end
+# if any of them failed.
+SIGNOFF_CHECKS = merger-scan-sim merger-signoff fourstate top-scan-sim top-signoff own-checks own-checks-bad
+
+.PHONY: fourstate
+fourstate:
 	bash tests/fourstate/run.sh
-	$(MAKE) top-groute top-grid
-	@echo "make signoff: the top has no clock tree, routing, GDS or whole signoff run yet."
-	$(MAKE) merger-signoff
+
+signoff:
+	$(MAKE) function
+	$(MAKE) merger-gds merger-final-views
+	$(MAKE) top-gds
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"

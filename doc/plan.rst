@@ -459,11 +459,16 @@ Routing layers. Instances route up to M6 and the top up to M7, so channel inputs
 the south row on M7 and decoder outputs leave over the north row on M7. M8 and M9 carry power only.
 The channels between instances are at most 12 um wide.
 
-Clock tree. The clock enters on the west edge and runs to a root buffer at the spine's centre, then
-along a trunk with four taps, one per column of instances. Each tap feeds the two root clock gates of
-its column and the nearby top registers. The top's registers are balanced to the instances' own
-insertion delay, taken from the partition's timing view, so all top and instance registers form one
-skew group and the top's port registers stay within 30 ps of the mean. The top's own register groups
+Clock tree. The clock enters on the west edge and runs through repeaters about 100 um apart to a
+root buffer at the spine's centre, then to two half-trunk buffers and four taps, one per column of
+instances. Each tap feeds the two root clock gates of its column directly (``ICGx4``, since an
+``ICGx1`` gave 220 ps of slew into the instance's 14 fF clock pin) and, through a balance buffer, the
+top registers nearest to it, whose subtree the tree builder makes. The instances' registers sit the
+partition's mean insertion delay behind their clock pin (338 ps at SS with the first routed
+partition). A chain of ``BUFx4`` behind each balance buffer brings the top's registers to that
+arrival, so top and instance registers form one skew group, and the port budgets count from their
+mean. ``axi_aclk`` has a tree of its own from its west pin, with a chain that brings it to the core
+clock's mean arrival. The flow reports arrivals across the hierarchy in ``clock_hierarchy.rpt``. The top's own register groups
 (channel skid, crossbar output, collection and decoder buffers) have activity clock gates too, since
 idle power counts the top. ``cg_force`` (``CTRL[0]``) holds all gates open.
 

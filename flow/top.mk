@@ -171,8 +171,13 @@ top-scan-sim: $(TOP_BUILD)/6_final.v $(TOP_MERGER_NETLIST) $(TOP_STAMPS)/scan_si
 	! bash tests/scan/top_scan_shift.sh $(TOP_BUILD)/6_final.v $(TOP_MERGER_NETLIST) --broken > $(TOP_LOGS)/scan_sim_broken.log 2>&1
 	grep -q '^SCAN FAIL' $(TOP_LOGS)/scan_sim_broken.log
 
-.PHONY: top-stitch top-cts top-route top-final top-gds top-signoff top-scan-sim
-top-signoff: $(TOP_BUILD)/6_final.gds
+# The committed feed points must match the grid and bump map that the flow builds.
+top-sources-check: $(TOP_BUILD)/3_pdn.odb
+	SOURCES_TOML=$(TOP_BUILD)/rrm_top_sources.toml openroad -no_init -no_splash -exit scripts/bump_sources.tcl > $(TOP_LOGS)/sources.log 2>&1 || { tail -20 $(TOP_LOGS)/sources.log; exit 1; }
+	cmp $(TOP_BUILD)/rrm_top_sources.toml signoff/rrm_top_sources.toml || { echo "signoff/rrm_top_sources.toml is stale: copy $(TOP_BUILD)/rrm_top_sources.toml"; exit 1; }
+
+.PHONY: top-stitch top-cts top-route top-final top-gds top-signoff top-sources-check top-scan-sim
+top-signoff: $(TOP_BUILD)/6_final.gds top-sources-check
 	signoff run signoff/rrm_top.toml -j $(TOP_THREADS) --out build/signoff/rrm_top
 
 # Static drop of the top's grid from its bumps, with the top's cells where placement put them.

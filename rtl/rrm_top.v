@@ -381,6 +381,7 @@ module rrm_top (
   wire [15:0]   clamped_scan_out;
   reg  [7:0]    inst_cg_force;
   wire [15:0]   inst_scan_in;
+  reg  [7:0]    gate_enable;
 
   assign clamp_iso_n     = iso_n | scan_mode;
 
@@ -426,9 +427,16 @@ module rrm_top (
       assign inst_active = cg_force | slot_busy[2*inst] | slot_busy[2*inst+1] | in_valid[inst]
                          | ~inst_reset_n | (|reset_hold);
 
+      // The enable is registered beside the gate. The gate is clocked with the instance, a whole
+      // partition tree ahead of the top's registers, which left the allocator's busy logic 211 ps
+      // short. A slot is busy from its grant, so its beats never meet a gate one cycle late.
+      always @(posedge clk) begin
+        gate_enable[inst] <= clocks_on & inst_active;
+      end
+
       rrm_clock_gate u_root_gate (
         .clk         (clk),
-        .enable      (clocks_on & inst_active),
+        .enable      (gate_enable[inst]),
         .test_enable (scan_mode),
         .gated_clk   (inst_clk[inst])
       );

@@ -1,4 +1,4 @@
-include = "signoff/rrm_top.limits.toml"
+include = ["signoff/rrm_top.limits.toml", "signoff/rrm_top_sources.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["clk", "axi_aclk"]]
@@ -22,9 +22,9 @@ sdc = ["constraints/rrm_top_scan_shift.sdc"]
 
 [[macro]]
 name = "rrm_merger"
-lef = "build/rrm_merger/views/rrm_merger.lef"
+lef = "build/rrm_merger/final_views/rrm_merger.lef"
 gds = "build/rrm_merger/6_final.gds"
-lib = { slow = "build/rrm_merger/views/rrm_merger_ss.lib", typical = "build/rrm_merger/views/rrm_merger_tt.lib", fast = "build/rrm_merger/views/rrm_merger_ff.lib" }
+lib = { slow = "build/rrm_merger/final_views/rrm_merger_ss.lib", typical = "build/rrm_merger/final_views/rrm_merger_tt.lib", fast = "build/rrm_merger/final_views/rrm_merger_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

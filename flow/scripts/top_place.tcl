@@ -4,7 +4,7 @@ read_top_sdc
 check_constrained
 
 # PORT BUFFERS
-buffer_ports
+buffer_scan_enable buffer_ports
 
 # EDGE PORT BUFFERS
 # The south and north borders are fenced for the buffers of the ports on those edges alone, so
@@ -44,7 +44,7 @@ global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -p
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+buffer_scan_enable repair_design
 legalize
 estimate_parasitics -placement
 # Buffer removal is off: it took out the port buffers at the south and north pins, and the

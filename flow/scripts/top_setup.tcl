@@ -22,16 +22,22 @@ proc set_top_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL*}
 }
 
-# Read the constraints and stop on any name that matches nothing. scan_en is left free in the
-# flow, so that its port gets a buffer, its 7,000 loads a tree, and shift paths are repaired with
-# the functional ones.
+# Read the constraints and stop on any name that matches nothing.
 proc read_top_sdc {{mode func}} {
   tee -quiet -variable sdc_log [list read_sdc constraints/rrm_top_$mode.sdc]
   puts $sdc_log
   if {[regexp -line {^.*(not found|matches nothing|no .* match).*$} $sdc_log line]} {
     error "constraint matches nothing: $line"
   }
+}
+
+# scan_en is freed only for buffering. Under its case analysis, buffer_ports and repair_design
+# leave its 7,000 loads on one net, and timed free at the functional clock it would fail by
+# 170 ps, so timing repair always sees it held.
+proc buffer_scan_enable {command} {
   unset_case_analysis [get_ports scan_en]
+  eval $command
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Every endpoint must carry a timing check.

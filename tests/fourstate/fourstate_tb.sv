@@ -353,6 +353,14 @@ module fourstate_tb;
       if (unknown({handshake_out, scan_out})) begin
         fail(CLAMPED_OUTPUTS, {"unknown:", unknown_names(1'b0)});
       end
+      // The always-on side of every clamp, since scan_out and the instances' buffered outputs
+      // reach the top's pins only through registers or scan_mode.
+      if (dut.clamp_iso_n === 1'b0 && (unknown(dut.g_inst[0].u_clamp.data_out) || unknown(dut.g_inst[1].u_clamp.data_out)
+          || unknown(dut.g_inst[2].u_clamp.data_out) || unknown(dut.g_inst[3].u_clamp.data_out)
+          || unknown(dut.g_inst[4].u_clamp.data_out) || unknown(dut.g_inst[5].u_clamp.data_out)
+          || unknown(dut.g_inst[6].u_clamp.data_out) || unknown(dut.g_inst[7].u_clamp.data_out))) begin
+        fail(CLAMPED_OUTPUTS, "a clamp passes an unknown instance output while isolated");
+      end
       if (slot_gnt_valid === 1'b1 && unknown(slot_gnt_id)) begin
         fail(CLAMPED_OUTPUTS, "slot_gnt_id unknown with slot_gnt_valid");
       end
