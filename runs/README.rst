@@ -32,6 +32,9 @@ folders. A commit marked * is the RTL of that commit (with its default of 8 for 
 and earlier drafts of the flow scripts that were committed in 9ff1dfc. The top's runs name the
 commit of their RTL; their flow scripts are the drafts committed in 4e8f65b and b059050.
 
+RTL freeze. The RTL is frozen at 959c6c6. Runs from top-place-4 on are on that RTL or on its
+parent, whose only difference is the registered root gate enable.
+
 Records:
 
 - ``merger_synthesis.rst``: first cell counts and the choice of ``BUF_DEPTH``.
@@ -41,3 +44,5 @@ Records:
 - ``top_synthesis.rst``: threshold voltages and the top's cell count.
 - ``top_floorplan_grid.rst``: the top's outline, pins, grids, bumps and the early drop analysis.
 - ``top_placement.rst``: placement, channel 15's loop, ``dec_ready`` and global route.
+- ``top_backend.rst``: the top's placement fixes, scan chains, clock tree, routing and sign-off.
+- ``own_checks.rst``: flat timing, idle power and the SLVT share.

@@ -1,0 +1,131 @@
+Top back end: placement, scan chains, clock tree and routing
+============================================================
+
+The top is carried from synthesis to GDS by our own stages, each on the database of the one
+before. From the clock tree on, every stage loads SS and FF together and reads the partition's
+final timing views, so repair sees setup and hold at both corners.
+
+============ ============================== ================================================
+Target       Script                         Database
+============ ============================== ================================================
+top-place    ``top_place.tcl``              ``5_place.odb``
+top-stitch   ``top_stitch.tcl``             ``5_1_stitch.odb``
+top-cts      ``top_cts.tcl``                ``5_2_cts.odb``
+top-groute   ``top_groute.tcl``             ``6_groute.odb``
+top-route    ``top_route.tcl``              ``6_1_route.odb``
+top-final    ``top_final.tcl``              ``6_final.odb``, ``.def``, ``.v``, ``.spef``
+top-gds      KLayout ``def2stream.py``      ``6_final.gds``, with the partition's GDS
+============ ============================== ================================================
+
+Placement
+---------
+
+The global-route run of the last record (top-groute-3) missed by 449 ps on the request, grant and
+pop loops. Reading the worst path showed where the wire went::
+
+   wire19852 net net19852 at 325.134 5.4 guides M1 5 M2 9 M3 4 M4 21 M5 94 M6 5 M7 5
+      place18127 313.146 100.17
+      place18128 460.836 96.93
+
+A repair buffer had been legalized into the south border (y = 5.4 um), under instance 2, between
+two cells that sat in the channels beside the south row. The channel registers themselves sat in
+those channels and the border, up to 110 um from the arbiters. Three changes followed, each
+judged at placement:
+
+- The floorplan removes every row beside the instances (860 rows), so the top's logic has rows
+  only in the spine and the borders. Hard blockages over the channels were tried first, but the
+  taps under them failed ``check_placement`` (``DPL-0004``, 8,300 cells).
+- The south and north borders are an exclusive region for the buffers of the ports on those
+  edges (1,133 cells). ``check_placement`` stops on a group with a range error in the tool, so the
+  region is removed once the cells are legal.
+- The channel pins are packed about the centre of the south edge, 18 um a channel, instead of
+  spread over the whole edge. With the spread pins channel 15's registers stood 300 um from the
+  arbiters, and ``ch_ready[15]`` missed by 81 ps with 745 ps of slew at its pin.
+
+``repair_timing`` then took out the port buffers at the north pins, and the spine-side drivers
+drove 145 um of wire to the pins at 333 ps of slew, so buffer removal is off in the top's repair.
+``scan_en`` reached its 7,000 loads through one net at 242 ns of slew, because ``buffer_ports``
+and ``repair_design`` skip a port under case analysis. The case analysis is now lifted for those
+two commands only. Timing repair sees it held, because scan_en timed free at the functional clock
+failed by 174 ps in a trial.
+
+============================================== ============ ============ ============
+Placement (SS, ideal clocks)                   top-place-3  trial        top-place-4
+============================================== ============ ============ ============
+Worst setup slack (ps)                         +1.5         -87.5        +0.4
+Channel 15 loop (ps)                           +212.9       +237.3       +176.0
+Placed standard cells                          37,465       39,484       39,136
+============================================== ============ ============ ============
+
+The trial is the first placement with the rows removed and the pins packed, before buffer removal
+was turned off. top-place-4 is on the RTL of 959c6c6's parent, with the scan and ``cg_force``
+changes below.
+
+Scan chains
+-----------
+
+``top_stitch.tcl`` follows a Hilbert curve over the core and cuts it into four chains, one on
+``axi_aclk`` and three on ``clk``. No chain ends on a flop whose data comes straight from a port
+or the other clock, nor on a synchronizer's first stage. The chain ends replace the ties on the
+``scan_out[19:16]`` port buffers.
+
+===== ========= ====== ========= ========== ==================================================
+Chain Clock     Flops  Output    Wire (um)  First and last flop
+===== ========= ====== ========= ========== ==================================================
+16    axi_aclk  276    true      1,923      ``u_axi_regs.settle_q[15]``, ``u_axi_regs.rvalid_q``
+17    clk       2,256  true      4,929      ``u_xbar.g_inst[3].u_stage.data_0[44]``, ...
+18    clk       2,256  true      5,599      ``u_xbar.g_inst[0].u_stage.data_0[27]``, ...
+19    clk       2,256  true      5,155      ``u_slot_alloc.older_q[10]``, ...
+===== ========= ====== ========= ========== ==================================================
+
+Figures are from top-place-4. ``SDFH`` has only ``QN``, so each stage inverts and a chain's output
+is its input shifted by its length, inverted when the count of inverting stages is odd. The
+shift simulation (``make top-scan-sim``) flushes all twenty chains of the top and the eight
+instances at once in Verilator.
+
+Clock tree
+----------
+
+The trunk and taps are placed by the script, and the tree builder makes only the subtrees below
+the balance buffers, the gated nets and the register clock. The first tree showed three faults in
+its reports:
+
+- The clock port's driver saw 21.5 fF of trunk wire (91 ps, 173 ps of slew). A repeater now
+  stands at each clock pin.
+- An ``ICGx1`` root gate drove the instance's 14 fF clock pin with 220 ps of slew. The root gates
+  are ``ICGx4`` now.
+- The delay chains were sized with 18 ps a buffer, but a lightly loaded ``BUFx4`` takes 26 ps at
+  SS, and the register clock overshot the core clock by 350 ps.
+
+With the budgets counted from the mean arrival, the first tree on top-place-4 left these paths:
+
+================================================ ========== =====================================
+Path                                             Slack (ps) Cause and fix
+================================================ ========== =====================================
+``u_axi_regs.cg_force_q`` to ``u_merger_3``      -653.7     The input meets the instance's root
+                                                            gates, 360 ps ahead of its registers.
+                                                            A core-domain copy at each instance.
+``scan_in[9]`` to ``u_merger_4``                 -367.1     Scan pins on the east edge, 500 um
+                                                            away. Held low outside scan mode.
+``u_merger_5`` to ``scan_out[10]``               -800.4     The chain end leaves a whole tree
+                                                            late. Held low outside scan mode.
+``u_slot_alloc.gnt_id_q[1]`` to a root gate      -211.4     The gate is clocked with the
+                                                            instance. Its enable is registered
+                                                            beside it.
+================================================ ========== =====================================
+
+Each fix is an RTL change with the path above as its reason, and each passed the top bench and the
+four-state simulation. The four-state simulation now also checks the always-on side of every
+clamp, since its clamp-bypass mutant had survived once ``scan_out`` was held low.
+
+Balance on top-place-4, SS, placement parasitics::
+
+   cts: column 0 registers at 489.1 ps, target 777.5 ps, 11 delay buffers
+   cts: column 1 registers at 596.1 ps, target 777.5 ps, 7 delay buffers
+   cts: column 2 registers at 629.1 ps, target 777.5 ps, 6 delay buffers
+   cts: column 3 has no registers of its own
+   cts: register clock at 233.0 ps, core clock at 783.6 ps, 21 delay buffers
+
+The target is the mean arrival at the instances' clock pins plus the partition's mean insertion
+delay, which ``merger_insertion.tcl`` measures on the partition's final database, one corner a
+session.

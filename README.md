@@ -75,6 +75,17 @@ Open, with figures in `signoff/pending` and `runs/`:
   IR at sign-off, idle power measurement, or SLVT share of the routed design. RTL freeze is not
   declared.
 
+## RTL freeze
+
+The RTL of both levels is frozen at commit 959c6c6. The last changes before it each came from a
+report or a review case: the grant hold and the acknowledge rule (review cases R17 and R18), and
+four top-level changes from the first clock tree of the top (`runs/top_backend.rst`): `cg_force`
+taken into the core domain at each instance, scan inputs and outputs of the instances held low
+outside scan mode, and the root clock gate enables registered beside the gates. At that commit
+`make function` passed at both levels (lock, design, bench, coverage at 90% of lines and branches,
+mutants), and so did the four-state simulation. A later RTL change needs a reason from a report,
+a review or a failing test, named in its commit.
+
 ## Using the repository
 
 | Command | What it does |
