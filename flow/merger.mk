@@ -113,9 +113,9 @@ merger-check: $(MERGER_BUILD)/5_place.odb
 	MERGER_BUILD=$(MERGER_BUILD) $(MERGER_OPENROAD) scripts/check_floorplan.tcl
 
 # BACK END
-# Stitching to GDS, the final views and the whole sign-off run, on 8 threads. These stages load
+# Stitching to GDS, the final views and the whole sign-off run, on 6 threads. These stages load
 # SS and FF together through merger_corners.tcl.
-MERGER_BACKEND_THREADS = 8
+MERGER_BACKEND_THREADS = 6
 MERGER_BACKEND_OPENROAD = openroad -no_init -no_splash -threads $(MERGER_BACKEND_THREADS) -exit
 MERGER_CORNERS = flow/scripts/merger_corners.tcl $(MERGER_SETUP)
 MERGER_LAYOUT = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -134,6 +134,9 @@ $(MERGER_STAMPS)/cts: merger-force
 
 $(MERGER_STAMPS)/route: merger-force
 	$(call merger_stamp,flow/scripts/merger_route.tcl $(MERGER_CORNERS) $(MERGER_SDC))
+
+$(MERGER_STAMPS)/extract: merger-force
+	$(call merger_stamp,flow/scripts/merger_extract.tcl $(MERGER_SETUP))
 
 $(MERGER_STAMPS)/eco: merger-force
 	$(call merger_stamp,flow/scripts/merger_eco.tcl $(MERGER_CORNERS) $(MERGER_SDC))
@@ -164,8 +167,13 @@ merger-route: $(MERGER_BUILD)/5_3_route.odb
 $(MERGER_BUILD)/5_3_route.odb: $(MERGER_BUILD)/5_2_cts.odb $(MERGER_STAMPS)/route
 	$(call merger_backend_run,flow/scripts/merger_route.tcl,,5_3_route)
 
+# The ECO reads the routed database afresh, with the parasitics that a session of their own
+# extracted from it.
+$(MERGER_BUILD)/5_3_route.spef: $(MERGER_BUILD)/5_3_route.odb $(MERGER_STAMPS)/extract
+	$(call merger_backend_run,flow/scripts/merger_extract.tcl,,5_3_extract)
+
 merger-eco: $(MERGER_BUILD)/5_4_eco.odb
-$(MERGER_BUILD)/5_4_eco.odb: $(MERGER_BUILD)/5_3_route.odb $(MERGER_STAMPS)/eco
+$(MERGER_BUILD)/5_4_eco.odb: $(MERGER_BUILD)/5_3_route.odb $(MERGER_BUILD)/5_3_route.spef $(MERGER_STAMPS)/eco
 	$(call merger_backend_run,flow/scripts/merger_eco.tcl,,5_4_eco)
 
 # The final stage writes the database, the DEF that the GDS is streamed from, the netlist and
@@ -196,12 +204,22 @@ $(MERGER_BUILD)/6_final.gds: $(MERGER_BUILD)/6_final.def $(MERGER_STAMPS)/gds
 
 # One session a corner, as for the placed views. The SS session also writes the abstract and the
 # netlist.
-merger-final-views: $(MERGER_BUILD)/final_views/rrm_merger.lef $(MERGER_BUILD)/final_views/rrm_merger_ss.lib $(MERGER_BUILD)/final_views/rrm_merger_ff.lib
-$(MERGER_BUILD)/final_views/rrm_merger.lef: $(MERGER_BUILD)/final_views/rrm_merger_ss.lib
+MERGER_FINAL_VIEWS = $(addprefix $(MERGER_BUILD)/final_views/,rrm_merger.lef rrm_merger.v rrm_merger_ss.lib rrm_merger_tt.lib rrm_merger_ff.lib)
+merger-final-views: $(MERGER_BUILD)/views/rrm_merger.v
+$(MERGER_BUILD)/final_views/rrm_merger.lef $(MERGER_BUILD)/final_views/rrm_merger.v: $(MERGER_BUILD)/final_views/rrm_merger_ss.lib
 $(MERGER_BUILD)/final_views/rrm_merger_ss.lib: $(MERGER_BUILD)/6_final.odb $(MERGER_STAMPS)/final_views
 	$(call merger_backend_run,flow/scripts/merger_final_views.tcl,MERGER_CORNER=SS,final_views_ss)
+$(MERGER_BUILD)/final_views/rrm_merger_tt.lib: $(MERGER_BUILD)/6_final.odb $(MERGER_STAMPS)/final_views
+	$(call merger_backend_run,flow/scripts/merger_final_views.tcl,MERGER_CORNER=TT,final_views_tt)
 $(MERGER_BUILD)/final_views/rrm_merger_ff.lib: $(MERGER_BUILD)/6_final.odb $(MERGER_STAMPS)/final_views
 	$(call merger_backend_run,flow/scripts/merger_final_views.tcl,MERGER_CORNER=FF,final_views_ff)
+
+# The top reads views/. The placed views stand there until the final ones are written, which then
+# replace them. They are newer than the placed database, so merger-views leaves them.
+$(MERGER_BUILD)/views/rrm_merger.v: $(MERGER_FINAL_VIEWS)
+	@mkdir -p $(@D)
+	cp $(filter-out %.v,$^) $(@D)/
+	cp $(MERGER_BUILD)/final_views/rrm_merger.v $@
 
 # The known-bad case ties one SI pin low in a copy of the netlist and must fail.
 merger-scan-sim: $(MERGER_BUILD)/6_final.v $(MERGER_STAMPS)/scan_sim

@@ -20,6 +20,10 @@ merger-place-3    rrm_merger 1497874*   placement  +12.8      0                 
 merger-place-4    rrm_merger 9ff1dfc    placement  +64.0      0                             19,344, 53.7%
 merger-place-5    rrm_merger dbe5f11    placement  +137.8     0                             19,227, 53.7%
 merger-final-1    rrm_merger 2664b4a    sign-off   +22.6      0      -2.9 FF  0     4       21,288, 55.3%
+merger-closure-1  rrm_merger efe66a6*   route      +15.8             -5.7 FF  0     0       not kept
+merger-closure-2  rrm_merger efe66a6*   sign-off   +10.9      0      +10.7 FF 0     0       22,214, 55.6%
+merger-closure-3  rrm_merger efe66a6*   ECO        -502.6            -244.5   0     0       not kept
+merger-closure-4  rrm_merger efe66a6*   sign-off   +7.7       0      -2.8 FF  0     0       22,224, 55.6%
 top-synth         rrm_top    4e8f65b    synthesis                                           31,908 + 8 partitions
 top-place-1       rrm_top    33a7e2b    placement  -308       -835.9                        36,186
 top-place-2       rrm_top    dbe5f11    placement  -71        -18.4                         37,451

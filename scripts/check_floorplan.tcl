@@ -1,5 +1,6 @@
 set build [expr {[info exists ::env(MERGER_BUILD)] ? $::env(MERGER_BUILD) : "build/rrm_merger"}]
-read_db $build/5_place.odb
+set database [expr {[info exists ::env(MERGER_CHECK_DB)] ? $::env(MERGER_CHECK_DB) : "$build/5_place.odb"}]
+read_db $database
 
 # A known-bad case under tests/cases/ may alter the database before the checks.
 if {[info exists ::env(MERGER_CHECK_CASE)]} {
@@ -26,6 +27,7 @@ proc um {value} {
 set target_utilization 54.0
 set utilization_tolerance 1.0
 set sram_band 84.0
+set row_gap 0.048
 set halo 2.0
 set top_layer 6
 set pin_layers {M4 M5 M6}
@@ -57,8 +59,10 @@ if {abs(double([$die dx] - [$die dy]) / $dbu - 30.0) > 2.0} {
 }
 
 # SRAM ROWS AND ORIENTATION
-# Eight SRAMs in two rows of four, all within the outer 84 um from the south edge. The SRAMs of
-# a pair stand in one row, the MY one west of the R0 one, with the logic column between them.
+# Eight SRAMs in two rows of four, all within the outer 84 um from the south edge and the gap
+# between the rows. The gap is at least one M4 pitch, so that the lowest pins of the upper row
+# clear the obstruction of the row below. The SRAMs of a pair stand in one row, the MY one west of
+# the R0 one, with the logic column between them.
 if {[llength $srams] != 8} {
   fail "[llength $srams] SRAMs, not 8"
 }
@@ -68,7 +72,7 @@ foreach inst $srams {
   set box [$inst getBBox]
   dict lappend rows [$box yMin] $inst
   dict lappend pairs [regsub {_?(lo|hi)(?=\.|_|$)} [$inst getName] {}] $inst
-  if {[$box yMax] - [$core yMin] > round($sram_band * $dbu)} {
+  if {[$box yMax] - [$core yMin] > round(($sram_band + $row_gap) * $dbu)} {
     fail "[$inst getName] reaches [um [expr {[$box yMax] - [$core yMin]}]] um from the south edge"
   }
 }
@@ -79,6 +83,12 @@ dict for {y members} $rows {
 }
 if {[dict size $rows] != 2} {
   fail "SRAMs stand in [dict size $rows] rows, not 2"
+} else {
+  lassign [lsort -integer [dict keys $rows]] lower upper
+  set lower_top [tcl::mathfunc::max {*}[lmap inst [dict get $rows $lower] {[$inst getBBox] yMax}]]
+  if {$upper - $lower_top < round($row_gap * $dbu)} {
+    fail "SRAM rows stand [um [expr {$upper - $lower_top}]] um apart, less than $row_gap um"
+  }
 }
 dict for {key members} $pairs {
   if {[llength $members] != 2} {

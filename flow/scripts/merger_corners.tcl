@@ -32,3 +32,12 @@ proc report_corner_slacks {stage} {
     puts "$stage: $scene setup $setup ps, hold $hold ps"
   }
 }
+
+# The router's report must hold no marker once its passes end.
+proc check_router_markers {report} {
+  set markers [regexp -all -line {^\s*violation type:} [read [open $report]]]
+  if {$markers} {
+    error "$markers router markers are left in $report"
+  }
+  puts "route: no router markers"
+}

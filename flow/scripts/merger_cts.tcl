@@ -14,11 +14,53 @@ foreach sram $srams {
 }
 
 # CLOCK TREE
-# Clock wires are estimated on M5 (19 ohm/um) instead of the platform's 51 ohm/um.
+# Clock wires are estimated on M5 (19 ohm/um) instead of the platform's 51 ohm/um. Sink clusters
+# are held to 20 um across: left to itself the tree builder chose 50 um, and some clusters then
+# spanned the 33 um of SRAMs between the logic columns (110 ps of clock slew at TT).
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
+  -repair_clock_nets
+
+# LEAF BUFFERS
+# Where a branch point of a gated tree falls on the SRAMs between the two logic columns, the tree
+# builder moves its leaf buffer off them to the nearest row end, up to 90 um from its registers
+# (240 ps of clock slew at TT, and a pile of BUFx12 on the rail ends). Each leaf buffer more than
+# 10 um from the middle of its registers is put back there, with the dummy loads on its net.
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set leaves_moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  set dummies {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match SDFH* [[$load getMaster] getName]]} {
+      lappend sinks [$load getBBox]
+    } elseif {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+    } else {
+      incr others
+    }
+  }
+  if {[llength $sinks] == 0 || $others} continue
+  set x [expr {[tcl::mathop::+ {*}[lmap box $sinks {expr {[$box xMin] + [$box xMax]}}]] / 2 / [llength $sinks]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap box $sinks {expr {[$box yMin] + [$box yMax]}}]] / 2 / [llength $sinks]}]
+  set box [$inst getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+  if {$distance <= 10 * $dbu} continue
+  foreach cell [concat $inst $dummies] {
+    set master [$cell getMaster]
+    $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  }
+  incr leaves_moved
+}
+puts "cts: $leaves_moved leaf buffers moved to their registers"
 
 # Each SRAM gets a buffer of its own at its clock pin. It is fed from the register tree's delay
 # chain, two buffers below the clock port on the way to the nearest ungated leaf buffer, which

@@ -80,7 +80,13 @@ if {[dict size $pairs] != 4} {
 
 set west_x [list $margin [expr {$margin + 2 * $sram_width + $column}]]
 set east_x [list [expr {$margin + $sram_width + $column}] [expr {$margin + $width - $sram_width}]]
-set row_y [list [expr {$margin + $sram_height}] [expr {$margin + $sram_height}] $margin $margin]
+
+# The upper row stands one M4 pitch above the lower one. Abutted, the lowest pin of each upper
+# SRAM (rd_out[0], 48 nm above its edge) lies within the 72 nm that the M4 obstruction of the SRAM
+# below needs as a wide shape, and the router cannot clear it.
+set row_gap 0.048
+set upper_y [expr {$margin + $sram_height + $row_gap}]
+set row_y [list $upper_y $upper_y $margin $margin]
 set index 0
 foreach key [lsort -dictionary [dict keys $pairs]] {
   lassign [lsort -decreasing [dict get $pairs $key]] west east

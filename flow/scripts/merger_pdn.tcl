@@ -15,7 +15,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.1
+
+# The rows of each logic column end at an SRAM halo, where the SRAM clock buffers sit. The offset
+# puts a VSS strap at the east end of both columns, and a VDD strap is added beside it (the
+# columns repeat every 70.2 um). Past their last strap, the 18 nm rails lost 2 to 4 mV in 2.5 um.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 70.2 -offset 51.12 -nets VDD
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

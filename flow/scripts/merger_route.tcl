@@ -25,14 +25,16 @@ estimate_parasitics -global_routing
 report_corner_slacks "route, global"
 
 # REPAIR ON GLOBAL ROUTES
-repair_design
+# Extracted wires came out up to 9% slower than the global-route estimate, which left 27 pins
+# over the 320 ps slew limit at SS. Slew is repaired here with a 15% margin.
+repair_design -slew_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40
+repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion_timing.rpt
@@ -52,13 +54,12 @@ if {$setup < [sta::time_ui_sta -50]} {
 write_db $build/5_3_grt.odb
 
 # DETAILED ROUTE
-# After about ten passes the router is down to a handful of markers, and each later pass sweeps
-# the whole block for two minutes. The passes are capped at 12 and the ECO stage routes again.
-detailed_route -output_drc $build/reports/5_3_route_drc.rpt -droute_end_iter 12 -verbose 1
+detailed_route -output_drc $build/reports/5_3_route_drc.rpt -verbose 1
 check_antennas
 if {![design_is_routed]} {
   error "route: unrouted nets are left"
 }
+check_router_markers $build/reports/5_3_route_drc.rpt
 
 # FILL
 # Plain filler only: decap cells carry M1 of their own, which could break spacing to the
