@@ -121,7 +121,7 @@ $(TOP_MERGER_VIEWS)/rrm_merger_insertion_%.txt: build/rrm_merger/6_final.odb flo
 	MERGER_CORNER=$(shell echo $* | tr a-z A-Z) openroad -no_init -no_splash -exit flow/scripts/merger_insertion.tcl > build/rrm_merger/logs/insertion_$*.log 2>&1 || { tail -30 build/rrm_merger/logs/insertion_$*.log; exit 1; }
 
 top-cts: $(TOP_BUILD)/5_2_cts.odb
-$(TOP_BUILD)/5_2_cts.odb: $(TOP_BUILD)/5_1_stitch.odb $(TOP_STAMPS)/cts
+$(TOP_BUILD)/5_2_cts.odb: $(TOP_BUILD)/5_1_stitch.odb $(TOP_MERGER_VIEWS)/rrm_merger_insertion_ss.txt $(TOP_MERGER_VIEWS)/rrm_merger_insertion_ff.txt $(TOP_STAMPS)/cts
 	$(TOP_OPENROAD) flow/scripts/top_cts.tcl > $(TOP_LOGS)/5_2_cts.log 2>&1 || { tail -30 $(TOP_LOGS)/5_2_cts.log; exit 1; }
 
 top-groute: $(TOP_BUILD)/6_groute.odb

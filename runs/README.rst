@@ -29,6 +29,10 @@ top-place-1       rrm_top    33a7e2b    placement  -308       -835.9            
 top-place-2       rrm_top    dbe5f11    placement  -71        -18.4                         37,451
 top-place-3       rrm_top    0aa2375    placement  +1.5       0                             37,465, 72% of core
 top-groute-3      rrm_top    0aa2375    glob. rte  -449       -182.2          0             37,465 + repair
+top-place-4       rrm_top    8db397b    placement  +0.4       0      +43.4          0       39,136
+top-place-5       rrm_top    959c6c6    placement  +1.4       0      +35.2          0       39,734, 73% of core
+top-cts-5         rrm_top    959c6c6    clock tree -62.4      -29.3  +4.9 FF        0       46,668
+top-groute-5      rrm_top    959c6c6    glob. rte  -320.9            +0.4 FF  0             before repair
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build
@@ -36,8 +40,11 @@ folders. A commit marked * is the RTL of that commit (with its default of 8 for 
 and earlier drafts of the flow scripts that were committed in 9ff1dfc. The top's runs name the
 commit of their RTL; their flow scripts are the drafts committed in 4e8f65b and b059050.
 
-RTL freeze. The RTL is frozen at 959c6c6. Runs from top-place-4 on are on that RTL or on its
-parent, whose only difference is the registered root gate enable.
+RTL freeze. The RTL is frozen at 959c6c6. top-place-4 is on the RTL of 8db397b with the scan
+input gating of its child, and differs from the frozen RTL only in the registered root gate
+enable. From top-cts-5 on, slack counts the port budgets from the mean clock arrival, and the
+top's hold column is at FF. top-groute-5's overflow is that of its first global route, before
+repair; its repair had not finished when this table was written.
 
 Records:
 

@@ -47,6 +47,11 @@ idle            0          0          0.979      0.030      6.98%
 idle, gates on  0          0          8.861      0.027      63.13%
 =============== ========== ========== ========== ========== ===========
 
+On the partition's closure run (merger-closure-4), ``bash scripts/idle_power.sh merger`` gave::
+
+   POWER rrm_merger idle 0.8454 mW full 13.7506 mW ratio 6.15% idle leakage 0.0296 mW
+   idle_power: rrm_merger: PASS
+
 Every pin of the partition had activity from the VCD (77,295 pins). The full-load figure agrees
 with the sign-off run's own workload (12.7 mW of sequential, combinational and clock power), which
 is not a peak load. The last row is the known-bad case ``tests/cases/idle_cg_force.args``, which

@@ -129,3 +129,84 @@ Balance on top-place-4, SS, placement parasitics::
 The target is the mean arrival at the instances' clock pins plus the partition's mean insertion
 delay, which ``merger_insertion.tcl`` measures on the partition's final database, one corner a
 session.
+
+Clock tree on the frozen RTL
+----------------------------
+
+top-cts-5 is the first tree on the frozen RTL (top-place-5, +1.4 ps at placement). Its balance::
+
+   cts: column 0 registers at 487.1 ps, target 776.1 ps, 11 delay buffers
+   cts: column 1 registers at 603.9 ps, target 776.1 ps, 7 delay buffers
+   cts: column 2 registers at 624.1 ps, target 776.1 ps, 6 delay buffers
+   cts: column 3 has no registers of its own
+   cts: register clock at 229.0 ps, core clock at 783.0 ps, 21 delay buffers
+
+and ``clock_hierarchy.rpt`` after repair::
+
+   ss instance registers mean 774.4 ps (pins + 337.9 ps inside), top registers 782.4 ps,
+      skew across the hierarchy 8.0 ps, register clock to core clock -6.3 ps
+   ff instance registers mean 458.1 ps (pins + 195.1 ps inside), top registers 427.3 ps,
+      skew across the hierarchy -30.8 ps, register clock to core clock -20.1 ps
+
+The insertion delay used was that of the first routed partition (337.9 ps at SS, 195.1 ps at
+FF). The partition's closure run that followed measures 322.4 ps and 187.1 ps, so the top's
+registers now stand about 15 ps late at SS. The make rule now rebuilds the insertion figures when
+the partition's final database changes, which reruns the tree; this run was not repeated.
+
+======================================== ============ ============ ============ ============
+Step (placement parasitics)              Setup SS     Hold SS      Setup FF     Hold FF
+======================================== ============ ============ ============ ============
+tree built, before the budgets            -864.9       -781.5       -357.2       -476.9
+budgets at the mean arrival               -187.0       -126.8       +113.6       -83.0
+after repair (5,284 hold buffers)         -62.4        +10.1        +134.4       +4.9
+======================================== ============ ============ ============ ============
+
+Figures are in ps. The worst setup paths left are ``dec_ready[1]`` into the decoder port's
+skid (-62.4 ps) and the isolation register into the collection buffers (-42.3 ps). The 5,284
+hold buffers mostly sit on scan paths: the chains follow the floor, not the tree, and a link
+from a late subtree to an early one lost up to 127 ps of hold at SS. That is 13% more cells, and
+an order of the chains by clock subtree is the better fix. ``scan_mode`` reached its clock gates
+and clamps through one net at 6 ns of slew after the tree, so the routing stage frees it for
+``repair_design`` as the placement stage does for ``scan_en``.
+
+Global route
+------------
+
+top-groute-5's first global route overflowed. The buffers of the packed channel pins had been
+spread along the border by the placer, up to 130 um from their pins, and the border has few
+horizontal tracks. The routing stage now moves each edge port buffer to its pin first, and then
+the route converged with no overflow in 18 of its 30 extra iterations::
+
+   Total          9994214       1624551           16.25%             0 /  0 /  0
+   route, global: ss setup -320.9 ps, hold 2.2 ps
+   route, global: ff setup -159.1 ps, hold 0.4 ps
+
+Repair on the routed parasitics (``repair_design``, then ``repair_timing`` capped at 300
+iterations, then hold) was still running when this record was written, so the stage has no
+database yet, and detailed routing, the final stage, GDS and the whole sign-off run of the top
+were not run. These steps of this run were started by hand with the stage scripts
+(``openroad ... flow/scripts/top_groute.tcl``), because the make rule would have rebuilt the tree
+on the new insertion figures first.
+
+Early grid analysis
+-------------------
+
+``scripts/grid_early.tcl`` on top-place-5, with the bump feeds, now reads::
+
+   net       bumps   worst_mV  worst_% at_1.25x_peak_%
+   VDD          12       3.03     0.48           0.60
+   VDD_SW       24       4.26     0.68           0.85
+   VSS          36       5.05     0.80           1.00
+
+against 6.37% on ``VDD`` in top-place-3, where channel registers sat in the south border far
+from the ``VDD`` bumps. The script loads each instance with 19.8 mW, which is less than the
+partition's peak of 47.3 mW at sign-off, so its ``VDD_SW`` figure is low. The top's sign-off IR
+run, which takes each instance's own peak, has not been made.
+
+Not done or not checked
+-----------------------
+
+- Detailed routing, the final database, GDS, flat timing, the top's scan shift simulation on its
+  final netlist, and the whole sign-off runs of the top in func, func_off and scan_shift.
+- The tree was not rebuilt on the closure run's insertion figures.
+- The SLVT share and idle power of the whole design, which need the top's final netlist.

@@ -6,6 +6,30 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 set reports $build/reports
 
+# EDGE PORT BUFFERS
+# The placer spread the buffers of the packed south and north pins along the border, up to 130 um
+# from their pins, and the border's few horizontal tracks overflowed. Each buffer now stands at
+# its pin, and the legalizer resolves the overlaps within the border rows.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(ch_|slot_|dec_)} [$bterm getName]]} continue
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set south [expr {[$pin yMin] < ([$core yMin] + [$core yMax]) / 2}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
+    set y [expr {$south ? [$core yMin] : [$core yMax] - $row_height}]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    incr moved
+  }
+}
+puts "route: $moved edge port buffers moved to their pins"
+legalize
+
 # ROUTING LAYERS
 # Signals route on M2 to M7, clocks from M4. M8 and M9 carry only power.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -14,7 +38,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # GLOBAL ROUTE
 # Congestion is allowed here so that its report and picture are written. The stage still fails
 # on any overflow at the end.
-tee -variable route_log [list global_route -congestion_iterations 100 -allow_congestion \
+tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $reports/6_groute_congestion.rpt -verbose]
 estimate_parasitics -global_routing
 report_corner_slacks "route, global"
@@ -24,7 +48,7 @@ report_top_timing 6_groute_before_repair
 # A net that leaves the spine over an instance can only use M7 there, so routed nets come out
 # longer and more resistive than the placement estimate. The design is repaired against the
 # routed parasitics and the changed nets are routed again.
-repair_design
+buffer_scan_enable repair_design
 global_route -start_incremental
 legalize
 global_route -end_incremental

@@ -31,13 +31,15 @@ proc read_top_sdc {{mode func}} {
   }
 }
 
-# scan_en is freed only for buffering. Under its case analysis, buffer_ports and repair_design
-# leave its 7,000 loads on one net, and timed free at the functional clock it would fail by
-# 170 ps, so timing repair always sees it held.
+# The test ports are freed only for buffering. Under their case analysis, buffer_ports and
+# repair_design leave scan_en's 7,000 loads and scan_mode's clock gates and clamps on one net
+# each (6 ns of slew), and timed free at the functional clock scan_en would fail by 170 ps, so
+# timing repair always sees them held.
 proc buffer_scan_enable {command} {
-  unset_case_analysis [get_ports scan_en]
+  set test_ports [get_ports {scan_en scan_mode}]
+  unset_case_analysis $test_ports
   eval $command
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 $test_ports
 }
 
 # Every endpoint must carry a timing check.

@@ -11,7 +11,7 @@ isolation clamps, on the always-on rail `VDD`. Eight copies of the hardened part
 (`u_merger_0` to `u_merger_7`) sit on the switched rail `VDD_SW`, each with two codeword slots in
 eight 256x64 SRAMs and a read-add-write pipeline that takes one beat per cycle.
 
-![The placed top: eight partitions in two rows with the spine between them (run top-place-3)](runs/top_placement.png)
+![The placed top: eight partitions in two rows with the top's logic in the spine (run top-cts-5)](runs/top_placement.png)
 
 ## Targets and results
 
@@ -21,59 +21,54 @@ given.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition routed and extracted: setup +22.6 ps at SS, hold -2.9 ps at FF; top placed +1.5 ps, -449 ps on global-route parasitics | merger-final-1, top-place-3, top-groute-3 |
-| Throughput | 1,000 beats per kilocycle per instance | 1,000 (partition workload), 1,000 (top workload, 8 instances) | bench, f370cb8 |
-| Latency, last beat to decoder | at most 12 cycles | 10 (worst of N = 1, 2, 3, 4, 5, 512) | bench `+test=latency`, f370cb8 |
-| Instance utilization | 54% | 53.7% placed, 55.3% after the clock tree and routing | merger-place-5, merger-final-1 |
-| Channels between instances | at most 12 um | 11.964 um | top-place-3 |
-| Die | 2:1 | 622.352 x 311.560 um (1.998) | top-place-3 |
-| Cells | about 169,000 placed (8 x 19,000 + 17,000) | 8 x 19,227 + 37,465 = 191,281 | merger-place-5, top-place-3 |
-| SLVT | at most 25% of cells | partition 5.6%, top 1.2% (placed) | merger-place-5, top-place-3 |
-| Static IR | 3% per rail at 1.25 x peak (0.3% partition, 2.1% top, at peak) | partition 0.58% (VSS) at its peak workload; top early estimate 6.37% on VDD | merger-final-1, top-place-3 |
-| Idle standard-cell power | at most 15% of full load | not yet measured | |
-| Partition power, peak workload | (input to IR) | 47.7 mW, 35.0 mW of it in the 8 SRAMs | merger-final-1 |
-| Timing in every mode, both corners | closed | partition: setup met in func and scan_shift at SS, TT and FF, hold -2.9 ps at FF; top not yet routed | merger-final-1 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition routed and extracted: setup +7.7 ps at SS, hold -2.8 ps at FF (2 endpoints); top after its clock tree: setup -62.4 ps, hold +4.9 ps; on global-route parasitics before repair -320.9 ps | merger-closure-4, top-cts-5, top-groute-5 |
+| Throughput | 1,000 beats per kilocycle per instance | 1,000 (partition workload), 1,000 (top workload, 8 instances) | bench, 959c6c6 |
+| Latency, last beat to decoder | at most 12 cycles | 10 (worst of N = 1, 2, 3, 4, 5, 512) | bench `+test=latency`, 959c6c6 |
+| Instance utilization | 54% | 53.7% placed, 55.6% after the clock tree and routing | merger-closure-4 |
+| Channels between instances | at most 12 um | 11.964 um | top-place-5 |
+| Die | 2:1 | 622.352 x 311.560 um (1.998) | top-place-5 |
+| Cells | about 169,000 placed (8 x 19,000 + 17,000) | 8 x 19,227 + 39,734 = 193,550 placed; after the trees and repair 8 x 22,224 + 46,668 | merger-place-5, top-place-5, merger-closure-4, top-cts-5 |
+| SLVT | at most 25% of cells | partition 5.2% (routed), top 0.2% (placed) | merger-final-1, top-place-5 |
+| Static IR | 3% per rail at 1.25 x peak (0.3% partition, 2.1% top, at peak) | partition 0.21% at its peak workload (47.3 mW); top early estimate VDD 0.48%, VDD_SW 0.68%, VSS 0.80% | merger-closure-4, top-place-5 |
+| Idle standard-cell power | at most 15% of full load | partition 6.15% (0.845 of 13.751 mW); top and total not measured | own_checks on merger-closure-4 |
+| Partition power, peak workload | (input to the top's IR) | 47.3 mW, 35.0 mW of it in the 8 SRAMs | merger-closure-4 |
+| Timing in every mode, both corners | closed | partition: setup met in func and scan_shift at SS, TT and FF, hold -2.8 ps at FF; top not routed | merger-closure-4 |
 
 ## Status
 
-The design is not signed off. Both levels are at full size and placed on their designed
-floorplans; the partition is carried further, to GDS, in the run record named below, and no whole
-`signoff run` has passed at either level.
+The design is not signed off. The partition is routed, has GDS and a whole `signoff run`; the top
+has its clock tree and global route, but no detailed routing, GDS or whole `signoff run` yet.
 
 Closed:
 
-- The specification (`doc/plan.rst`, `doc/interface.rst`), the review table for R1 to R15
+- The specification (`doc/plan.rst`, `doc/interface.rst`), the review table for R1 to R19
   (`doc/design_review.rst`), the power sequence (`doc/power_sequence.rst`) and the UPF.
 - Murphi models of the slot protocol and the read-add-write pipeline (`make model`), whose
   counterexamples are bench cases now (`doc/model_check.rst`).
-- RTL of both levels, the reference model and self-checking benches. At both levels signoff's
-  lock, design, bench, coverage and mutant checks pass in CI.
-- Constraints of every mode at both levels. `signoff run --early` passes its sdc, constrained and
-  exceptions checks at both levels, and the tap rule on the placed partition.
-- Placement at SS with scan flops, clock gates, 5% derates and the locked uncertainties: the
-  partition +137.8 ps, the top +1.5 ps (ideal clocks). Global route of the top has no overflow.
-- Our own checks, each seen to fail on a bad input: the floorplan and scan check of each level,
-  the clamp check on the top netlist and the four-state simulation (`tests/fourstate/run.sh`,
-  20 passed).
+- RTL of both levels, frozen at 959c6c6 (below), the reference model and self-checking benches.
+  At both levels signoff's lock, design, bench, coverage and mutant checks pass in CI.
+- The partition: scan chains, clock tree with the SRAMs on the register tree, routing with no
+  marker, an ECO stage, GDS, final views one corner a session, and a whole sign-off run
+  (merger-closure-4, `runs/merger_closure.rst`). Routing, DRC, LVS, clock slew and IR pass.
+- The top: rows only in the spine and borders, channel pins packed about the centre, four scan
+  chains, a designed clock trunk with the top's registers balanced to the partition's insertion
+  delay (8.0 ps at SS, -30.8 ps at FF across the hierarchy), and a global route with no overflow
+  (`runs/top_backend.rst`).
+- Our own checks, each seen to fail on a bad input: the floorplan and scan checks of each level,
+  the clamp check, the four-state simulation (20 passed), the scan shift simulations of both
+  levels, flat timing, idle power and the SLVT share (`runs/own_checks.rst`).
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- The cell count is off the estimate. The partition meets it at `BUF_DEPTH` 7 (19,227 placed
-  cells against 19,000), but the top places 37,465 cells against 17,000, because its two-entry
-  buffers hold about 5,600 data bits and its crossbar and clamps come to about 9,000 cells. The
-  design holds 191,281 placed cells against about 169,000.
-- The top's global route has no overflow, but on routed parasitics its channel request loops miss
-  by 449 ps after repair, and its early grid analysis drops 6.37% on `VDD` against a 2.1% share.
-  Both come from channel registers that the placer put in the south border rather than the spine.
-- The partition has its scan chains, clock tree, routing, GDS and one whole `signoff run`
-  (run merger-final-1, `runs/merger_backend.rst`): SIGNOFF FAIL with 23 checks passed, DRC, LVS,
-  gate-level simulation, equivalence and crossings among them, and six misses, each a row of
-  `signoff/pending`: 4 M4 spacing markers between stacked SRAMs, hold -2.9 ps at FF, clock slew
-  240 ps at TT against 60, signal slew up to 348.5 ps against 320, IR 0.58% against 0.3%, and no
-  recorded figures yet. Its ECO stage breaks the routing and is not used.
-- The top has no clock tree, routing, GDS or whole sign-off run yet, and so no flat timing, top
-  IR at sign-off, idle power measurement, or SLVT share of the routed design. RTL freeze is not
-  declared.
+- The top has no detailed routing, GDS or whole sign-off run, so no flat timing on routed data,
+  no top IR at sign-off, no scan shift simulation of the top's final netlist, and no idle power or
+  SLVT share of the whole design. Its setup on global-route parasitics was -320.9 ps before
+  repair.
+- The partition misses hold at FF by 2.8 ps on 2 endpoints, and 57 pins exceed the 320 ps slew
+  limit at SS (worst 446.9 ps). Its figures are not recorded in `runs/signoff.csv` yet.
+- The cell count is off the estimate: 193,550 placed cells against about 169,000, the top alone
+  39,734 against 17,000 (two-entry buffers of about 5,600 data bits, crossbar muxes, 1,152
+  clamps). Nothing was padded or cut.
 
 ## RTL freeze
 
@@ -94,7 +89,8 @@ a review or a failing test, named in its commit.
 | `make function` | `signoff run --only lock,design,bench,mutants` at both levels |
 | `make merger-place`, `make top-place` | one level through its own stages to placement |
 | `make model` | the Murphi models of the slot protocol and the pipeline (outside CI, about 6 minutes) |
-| `make signoff` | the partition from a clean checkout to GDS and its whole sign-off run, the four-state and scan shift simulations, and the top through global route and its grid analysis |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the four-state and scan shift simulations and the own checks (`flat-timing`, `idle-power`, `slvt-share` and their bad cases) |
+| `make top-cts`, `make top-groute` | the top through its clock tree or global route |
 
 The test command is `make ci`. `.ci/run` checks the tools and calls it.
 
