@@ -52,6 +52,8 @@ Records:
 - ``merger_placement.rst``: the partition's outline, scan enable, repair margin and store enable.
 - ``merger_check_floorplan.rst``: the floorplan and scan check, with its known-bad case.
 - ``merger_backend.rst``: scan chains, clock tree, routing, GDS and the whole sign-off run.
+- ``merger_closure.rst``: the closure of routing, clock slew and IR drop, and the ECO stage.
+- ``merger_signoff.rst``: the verdict lines of the partition's last whole sign-off run.
 - ``top_synthesis.rst``: threshold voltages and the top's cell count.
 - ``top_floorplan_grid.rst``: the top's outline, pins, grids, bumps and the early drop analysis.
 - ``top_placement.rst``: placement, channel 15's loop, ``dec_ready`` and global route.

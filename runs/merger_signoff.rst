@@ -1,0 +1,53 @@
+Partition sign-off, run merger-closure-4
+========================================
+
+``signoff run signoff/rrm_merger.toml -j 4 --out build/signoff/rrm_merger`` on the final database of
+merger-closure-4, with the pending list of commit 9472634. Verdict lines of the run::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    6 of 6 items passed, 27 s
+   PASS  design       14 of 14 items passed, 39 s
+   PASS  equiv        6 of 6 items passed, 53 s
+   PASS  lvs          7 of 7 items passed, 88 s
+   PASS  placement    4 of 4 items passed, 104 s
+   PASS  crossings    2 of 2 items passed, 110 s
+   PASS  routing      6 of 6 items passed, 190 s
+   PASS  grid         7 of 7 items passed, 252 s
+   PASS  rtl          6 of 6 items passed, 275 s
+   PASS  parasitics   3 of 3 items passed, 294 s
+   OPEN  electrical   7 of 13 items passed, 295 s
+   OPEN  slack        34 of 36 items passed, 295 s
+   PASS  corners      11 of 11 items passed, 295 s
+   PASS  power        3 of 3 items passed, 305 s
+   PASS  ir           2 of 2 items passed, 382 s
+   PASS  constrained  19 of 19 items passed, 389 s
+   PASS  exceptions   3 of 3 items passed, 389 s
+   PASS  clocks       10 of 10 items passed, 390 s
+   PASS  sdc          20 of 20 items passed, 390 s
+   PASS  coverage     3 of 3 items passed, 422 s
+   PASS  macros       7 of 7 items passed, 422 s
+   PASS  bench        15 of 15 items passed, 428 s
+   PASS  gatesim      24 of 24 items passed, 572 s
+   PASS  drc          3 of 3 items passed, 575 s
+   PASS  mutants      2 of 2 items passed, 624 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN rrm_merger (not signed off): 26 passed; open: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The two hold endpoints left at FF are one scan path inside the posted-write register of pair 2,
+from the signoff timing report (``timing/func/FF/hold.rpt``)::
+
+   Startpoint: u_rmw_pipe.g_pair[2].post_value[122]$_DFFE_PP_
+   Endpoint: u_rmw_pipe.g_pair[2].post_value[118]$_DFFE_PP_
+                                           0.2898   data arrival time
+                                           0.2926   data required time
+                                           0.2926   data required time
+                                          -0.2898   data arrival time
+                                          -0.0028   slack (VIOLATED)
+

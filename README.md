@@ -49,7 +49,9 @@ Closed:
   At both levels signoff's lock, design, bench, coverage and mutant checks pass in CI.
 - The partition: scan chains, clock tree with the SRAMs on the register tree, routing with no
   marker, an ECO stage, GDS, final views one corner a session, and a whole sign-off run
-  (merger-closure-4, `runs/merger_closure.rst`). Routing, DRC, LVS, clock slew and IR pass.
+  (merger-closure-4, `runs/merger_closure.rst`, `runs/merger_signoff.rst`): SIGNOFF OPEN, 26
+  checks passed, routing, DRC, LVS, gate-level simulation, equivalence, crossings, clock slew and
+  IR among them, and slack, electrical and record open on the rows of `signoff/pending`.
 - The top: rows only in the spine and borders, channel pins packed about the centre, four scan
   chains, a designed clock trunk with the top's registers balanced to the partition's insertion
   delay (8.0 ps at SS, -30.8 ps at FF across the hierarchy), and a global route with no overflow
