@@ -32,7 +32,7 @@ top-groute-3      rrm_top    0aa2375    glob. rte  -449       -182.2          0 
 top-place-4       rrm_top    8db397b    placement  +0.4       0      +43.4          0       39,136
 top-place-5       rrm_top    959c6c6    placement  +1.4       0      +35.2          0       39,734, 73% of core
 top-cts-5         rrm_top    959c6c6    clock tree -62.4      -29.3  +4.9 FF        0       46,668
-top-groute-5      rrm_top    959c6c6    glob. rte  -320.9            +0.4 FF  0             before repair
+top-groute-5      rrm_top    959c6c6    glob. rte  -125.0     -8.9   +9.9     0             46,668 + repair
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build
@@ -43,8 +43,8 @@ commit of their RTL; their flow scripts are the drafts committed in 4e8f65b and 
 RTL freeze. The RTL is frozen at 959c6c6. top-place-4 is on the RTL of 8db397b with the scan
 input gating of its child, and differs from the frozen RTL only in the registered root gate
 enable. From top-cts-5 on, slack counts the port budgets from the mean clock arrival, and the
-top's hold column is at FF. top-groute-5's overflow is that of its first global route, before
-repair; its repair had not finished when this table was written.
+top's hold column is the worse of SS and FF. top-groute-5's figures are after its repair
+(-320.9 ps before it).
 
 Records:
 

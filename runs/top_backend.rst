@@ -181,12 +181,39 @@ the route converged with no overflow in 18 of its 30 extra iterations::
    route, global: ss setup -320.9 ps, hold 2.2 ps
    route, global: ff setup -159.1 ps, hold 0.4 ps
 
-Repair on the routed parasitics (``repair_design``, then ``repair_timing`` capped at 300
-iterations, then hold) was still running when this record was written, so the stage has no
-database yet, and detailed routing, the final stage, GDS and the whole sign-off run of the top
-were not run. These steps of this run were started by hand with the stage scripts
-(``openroad ... flow/scripts/top_groute.tcl``), because the make rule would have rebuilt the tree
-on the new insertion figures first.
+Repair on the routed parasitics (``repair_design`` with the test ports freed, then
+``repair_timing`` capped at 300 iterations, then hold, each followed by incremental global
+routing) ended with no overflow::
+
+   Total          9994214       1631695           16.33%             0 /  0 /  0
+   route, global after repair: ss setup -125.0 ps, hold 9.9 ps
+   route, global after repair: ff setup -35.3 ps, hold 10.0 ps
+
+============================================== ============ ============
+Path on global-route parasitics (SS)           top-groute-3 top-groute-5
+============================================== ============ ============
+Worst setup slack                              -449.4       -125.0
+Channel 15 loop, ``read_ptr`` to ``space_q``   -45.0        +220.5
+``dec_ready`` into the decoder port skid       +60.8        -100.0
+TNS (ns)                                       -182.2       -8.9
+============================================== ============ ============
+
+The request, grant and pop loops, which decided the spine's layout, now meet timing with
+220 ps to spare. What is left are port paths: the decoder port registers to ``dec_data``
+(-125.0 ps), ``ch_valid`` into the channel entries' load-enable gates (-100.1 ps), whose gates
+are clocked early in their subtree, and ``dec_ready`` into the decoder port skid (-100.0 ps).
+Each is a register at the spine's centre and a pin 145 um away across an instance row, so the
+next step is to place those registers at the spine's north and south edges above their pins,
+not more repair. The congestion map below is the tool's heat map after repair. The instances
+show full use because their abstract leaves no capacity on M1 to M6, and the spine is busiest at
+its centre, where the arbiters and the channel registers stand.
+
+.. image:: top_congestion.png
+
+With setup 125 ps short, detailed routing was not started, as the flow's rule is. These steps of
+this run were started by hand with the stage scripts (``openroad ... flow/scripts/top_groute.tcl``
+on 8 threads), because the make rule would have rebuilt the tree on the new insertion figures
+first. The stage took 38 minutes.
 
 Early grid analysis
 -------------------
@@ -207,6 +234,8 @@ Not done or not checked
 -----------------------
 
 - Detailed routing, the final database, GDS, flat timing, the top's scan shift simulation on its
-  final netlist, and the whole sign-off runs of the top in func, func_off and scan_shift.
+  final netlist, and the whole sign-off runs of the top in func, func_off and scan_shift. The
+  top's ``make signoff`` steps after global route (``top-route``, ``top-final``, ``top-gds``,
+  ``top-signoff``, ``top-scan-sim``) are written but have never run.
 - The tree was not rebuilt on the closure run's insertion figures.
 - The SLVT share and idle power of the whole design, which need the top's final netlist.

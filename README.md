@@ -21,7 +21,7 @@ given.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition routed and extracted: setup +7.7 ps at SS, hold -2.8 ps at FF (2 endpoints); top after its clock tree: setup -62.4 ps, hold +4.9 ps; on global-route parasitics before repair -320.9 ps | merger-closure-4, top-cts-5, top-groute-5 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition routed and extracted: setup +7.7 ps at SS, hold -2.8 ps at FF (2 endpoints); top on global-route parasitics after repair: setup -125.0 ps at SS, hold +9.9 ps, no overflow | merger-closure-4, top-groute-5 |
 | Throughput | 1,000 beats per kilocycle per instance | 1,000 (partition workload), 1,000 (top workload, 8 instances) | bench, 959c6c6 |
 | Latency, last beat to decoder | at most 12 cycles | 10 (worst of N = 1, 2, 3, 4, 5, 512) | bench `+test=latency`, 959c6c6 |
 | Instance utilization | 54% | 53.7% placed, 55.6% after the clock tree and routing | merger-closure-4 |
@@ -55,6 +55,7 @@ Closed:
 - The top: rows only in the spine and borders, channel pins packed about the centre, four scan
   chains, a designed clock trunk with the top's registers balanced to the partition's insertion
   delay (8.0 ps at SS, -30.8 ps at FF across the hierarchy), and a global route with no overflow
+  in which the channel request, grant and pop loops meet timing with 220 ps to spare
   (`runs/top_backend.rst`).
 - Our own checks, each seen to fail on a bad input: the floorplan and scan checks of each level,
   the clamp check, the four-state simulation (20 passed), the scan shift simulations of both
@@ -64,8 +65,10 @@ Open, with figures in `signoff/pending` and `runs/`:
 
 - The top has no detailed routing, GDS or whole sign-off run, so no flat timing on routed data,
   no top IR at sign-off, no scan shift simulation of the top's final netlist, and no idle power or
-  SLVT share of the whole design. Its setup on global-route parasitics was -320.9 ps before
-  repair.
+  SLVT share of the whole design. On global-route parasitics after repair it misses setup by
+  125 ps on port paths between the spine's centre and the north and south pins, so detailed
+  routing was not started. The flow's stages from detailed routing to the top's sign-off are
+  written but have never run.
 - The partition misses hold at FF by 2.8 ps on 2 endpoints, and 57 pins exceed the 320 ps slew
   limit at SS (worst 446.9 ps). Its figures are not recorded in `runs/signoff.csv` yet.
 - The cell count is off the estimate: 193,550 placed cells against about 169,000, the top alone
