@@ -167,7 +167,8 @@ now in the plan, and the last column names the bench run, script or run record t
      - medium
      - The top's workload run sets ``cg_force``, and the top's IR run loads each instance with the
        power of the partition's own peak run, which sign-off adds for a hardened block.
-     - sign-off ``power`` and ``ir`` of the top, with the instance figures in its run record
+     - top ``+test=workload`` (``cg_force`` set), and sign-off ``power`` and ``ir`` of the top,
+       which have not run yet because the top is not routed
 
 Design notes
 ------------
