@@ -230,6 +230,21 @@ from the ``VDD`` bumps. The script loads each instance with 19.8 mW, which is le
 partition's peak of 47.3 mW at sign-off, so its ``VDD_SW`` figure is low. The top's sign-off IR
 run, which takes each instance's own peak, has not been made.
 
+Early sign-off on the placed top
+--------------------------------
+
+``signoff run signoff/rrm_top.toml --early build/rrm_top/5_place.odb`` on top-place-5 (ideal
+clocks, no parasitics)::
+
+   PASS  placement    2 of 2 items passed, 7 s
+           note: only taps were judged, by the rows and by the 39735 of 39735 cells that lie on one
+   PASS  constrained  26 of 26 items passed, 85 s
+   PASS  exceptions   3 of 3 items passed, 85 s
+   PASS  sdc          30 of 30 items passed, 86 s
+   SIGNOFF PARTIAL rrm_top (not signed off): 5 passed
+
+So the rows removed beside the instances leave every cell within reach of a tap.
+
 Not done or not checked
 -----------------------
 
