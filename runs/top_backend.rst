@@ -211,7 +211,7 @@ its centre, where the arbiters and the channel registers stand.
 .. image:: top_congestion.png
 
 With setup 125 ps short, detailed routing was not started, as the flow's rule is. These steps of
-this run were started by hand with the stage scripts (``openroad ... flow/scripts/top_groute.tcl``
+this run were started directly from the stage scripts (``openroad ... flow/scripts/top_groute.tcl``
 on 8 threads), because the make rule would have rebuilt the tree on the new insertion figures
 first. The stage took 38 minutes.
 
