@@ -71,7 +71,7 @@ $(TOP_STAMPS)/groute: top-force
 $(TOP_STAMPS)/stitch: top-force
 	$(call top_stamp,flow/scripts/top_stitch.tcl $(TOP_SETUP) constraints/rrm_top_func.sdc)
 
-$(TOP_STAMPS)/cts: top-force
+$(TOP_STAMPS)/cts: top-force $(TOP_MERGER_VIEWS)/rrm_merger_insertion_ss.txt $(TOP_MERGER_VIEWS)/rrm_merger_insertion_ff.txt
 	$(call top_stamp,flow/scripts/top_cts.tcl flow/scripts/top_clock_report.tcl $(TOP_CORNERS) $(TOP_SDC) $(TOP_LIBS) $(TOP_MERGER_VIEWS)/rrm_merger_insertion_ss.txt $(TOP_MERGER_VIEWS)/rrm_merger_insertion_ff.txt)
 
 $(TOP_STAMPS)/route: top-force
@@ -127,11 +127,12 @@ $(TOP_BUILD)/5_1_stitch.odb: $(TOP_BUILD)/5_place.odb $(TOP_STAMPS)/stitch
 	$(TOP_OPENROAD) flow/scripts/top_stitch.tcl > $(TOP_LOGS)/5_1_stitch.log 2>&1 || { tail -30 $(TOP_LOGS)/5_1_stitch.log; exit 1; }
 
 # The partition's mean insertion delay, one corner a session, for the top's tree to balance to.
+# The tree reads it through its stamp only, so a rewrite with the same figure rebuilds nothing.
 $(TOP_MERGER_VIEWS)/rrm_merger_insertion_%.txt: build/rrm_merger/6_final.odb flow/scripts/merger_insertion.tcl
 	MERGER_CORNER=$(shell echo $* | tr a-z A-Z) openroad -no_init -no_splash -exit flow/scripts/merger_insertion.tcl > build/rrm_merger/logs/insertion_$*.log 2>&1 || { tail -30 build/rrm_merger/logs/insertion_$*.log; exit 1; }
 
 top-cts: $(TOP_BUILD)/5_2_cts.odb
-$(TOP_BUILD)/5_2_cts.odb: $(TOP_BUILD)/5_1_stitch.odb $(TOP_MERGER_VIEWS)/rrm_merger_insertion_ss.txt $(TOP_MERGER_VIEWS)/rrm_merger_insertion_ff.txt $(TOP_STAMPS)/cts
+$(TOP_BUILD)/5_2_cts.odb: $(TOP_BUILD)/5_1_stitch.odb $(TOP_STAMPS)/cts
 	$(TOP_OPENROAD) flow/scripts/top_cts.tcl > $(TOP_LOGS)/5_2_cts.log 2>&1 || { tail -30 $(TOP_LOGS)/5_2_cts.log; exit 1; }
 
 top-groute: $(TOP_BUILD)/6_groute.odb

@@ -59,8 +59,52 @@ puts "eco: $touched nets to route again"
 global_route -end_incremental -congestion_report_file $reports/6_2_congestion.rpt
 
 # ROUTE AND FILL
+# An incremental detailed route can stop with DRT-1231 on a pin of a net that was not touched,
+# whose access the new and moved cells have closed. The router names the pin only in the log, so
+# the stage reads its own log for such pins, destroys their nets' wires as well and routes again,
+# at most three times. Any other error, or a DRT-1231 whose pin the log does not name, stops it.
+proc eco_detailed_route {} {
+  global build reports
+  set log $build/logs/6_2_eco.log
+  set seen {}
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/6_2_eco_drc.rpt -droute_end_iter 20 -verbose 1} err]} {
+      return
+    }
+    if {$attempt > 3 || ![string match *DRT-1231* $err] || ![file exists $log]} {
+      error "eco: detailed route stopped: $err"
+    }
+    set file [open $log]
+    set pins {}
+    foreach {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} [read $file]] {
+      lappend pins $pin
+    }
+    close $file
+    set nets {}
+    foreach pin [lsort -unique $pins] {
+      if {[lsearch -exact $seen $pin] >= 0} continue
+      lappend seen $pin
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: DRT-1231 names pin $pin, which has no net in the database"
+      }
+      lappend nets [$iterm getNet]
+    }
+    if {![llength $nets]} {
+      error "eco: DRT-1231 without a new pin in $log"
+    }
+    global_route -start_incremental
+    foreach net $nets {
+      puts "eco: attempt $attempt, wires of [$net getName] destroyed (a pin without access)"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+}
 if {$touched} {
-  detailed_route -output_drc $reports/6_2_eco_drc.rpt -droute_end_iter 20 -verbose 1
+  eco_detailed_route
   report_router_markers $reports/6_2_eco_drc.rpt 6_2_eco
 }
 if {![design_is_routed]} {

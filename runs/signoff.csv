@@ -1,0 +1,24 @@
+name,figure,value
+rrm_merger,bench_beats_per_kcycle,1000
+rrm_merger,bench_beats_per_kcycle_n1,1000
+rrm_merger,bench_beats_per_kcycle_n2,1000
+rrm_merger,bench_beats_per_kcycle_n3,1000
+rrm_merger,bench_beats_per_kcycle_n511,1000
+rrm_merger,bench_beats_per_kcycle_n512,1000
+rrm_merger,bench_beats_per_kcycle_n7,1000
+rrm_merger,bench_rel_latency_max_cycles,4
+rrm_merger,bench_short_beats_per_kcycle,1000
+rrm_merger,bench_workload_peak_from_ns,4059
+rrm_merger,bench_workload_peak_to_ns,4570
+rrm_merger,cell_area_um2,2978.61
+rrm_merger,core_area_um2,15554.2
+rrm_merger,die_area_um2,15826.7
+rrm_merger,excepted_endpoints,0
+rrm_merger,exceptions,4
+rrm_merger,hold_slack_ns,-0.002769
+rrm_merger,period_ns,1
+rrm_merger,power_mw,47.3112
+rrm_merger,setup_slack_ns,0.007726
+rrm_merger,synth_cells,19235
+rrm_merger,timed_endpoints,14398
+rrm_merger,wire_length_um,193385
