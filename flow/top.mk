@@ -84,7 +84,7 @@ $(TOP_STAMPS)/eco: top-force
 	$(call top_stamp,flow/scripts/top_eco.tcl $(TOP_CORNERS) $(TOP_SDC))
 
 $(TOP_STAMPS)/final: top-force
-	$(call top_stamp,flow/scripts/top_final.tcl flow/scripts/top_clock_report.tcl $(TOP_CORNERS) $(TOP_SDC))
+	$(call top_stamp,flow/scripts/top_final.tcl flow/scripts/top_clock_report.tcl $(TOP_CORNERS) $(TOP_SDC),$(filter route,$(TOP_FINAL_FROM)))
 
 $(TOP_STAMPS)/gds: top-force
 	$(call top_stamp,$(TOP_LAYOUT) $(TOP_MERGER_GDS))
@@ -153,11 +153,14 @@ $(TOP_BUILD)/6_2_eco.odb: $(TOP_BUILD)/6_1_route.odb $(TOP_BUILD)/6_1_route.spef
 	$(TOP_ROUTE_OPENROAD) flow/scripts/top_eco.tcl > $(TOP_LOGS)/6_2_eco.log 2>&1 || { tail -30 $(TOP_LOGS)/6_2_eco.log; exit 1; }
 
 # The final stage writes the database, the DEF that the GDS is streamed from, the netlist and
-# the SPEF.
+# the SPEF. TOP_FINAL_FROM=route takes the routed database without the ECO, for a sign-off run
+# of the route alone.
+TOP_FINAL_FROM ?= eco
+TOP_FINAL_SOURCE = $(TOP_BUILD)/$(if $(filter route,$(TOP_FINAL_FROM)),6_1_route.odb,6_2_eco.odb)
 top-final: $(TOP_BUILD)/6_final.odb
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_2_eco.odb $(TOP_STAMPS)/final
-	$(TOP_OPENROAD) flow/scripts/top_final.tcl > $(TOP_LOGS)/6_final.log 2>&1 || { tail -30 $(TOP_LOGS)/6_final.log; exit 1; }
+$(TOP_BUILD)/6_final.odb: $(TOP_FINAL_SOURCE) $(TOP_STAMPS)/final
+	TOP_FINAL_SOURCE=$(TOP_FINAL_SOURCE) $(TOP_OPENROAD) flow/scripts/top_final.tcl > $(TOP_LOGS)/6_final.log 2>&1 || { tail -30 $(TOP_LOGS)/6_final.log; exit 1; }
 
 # The instances' cells come from the partition's own GDS. KLayout reads the LEF paths of the
 # .lyt relative to the DEF's folder, so the layer file is written beside the DEF.

@@ -1,5 +1,5 @@
 source flow/scripts/top_corners.tcl
-load_top_db $build/6_2_eco.odb
+load_top_db [expr {[info exists ::env(TOP_FINAL_SOURCE)] ? $::env(TOP_FINAL_SOURCE) : "$build/6_2_eco.odb"}]
 set ::clock_tree_built 1
 read_top_sdc
 set_propagated_clock [all_clocks]
