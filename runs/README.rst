@@ -24,6 +24,7 @@ merger-closure-1  rrm_merger efe66a6*   route      +15.8             -5.7 FF  0 
 merger-closure-2  rrm_merger efe66a6*   sign-off   +10.9      0      +10.7 FF 0     0       22,214, 55.6%
 merger-closure-3  rrm_merger efe66a6*   ECO        -502.6            -244.5   0     0       not kept
 merger-closure-4  rrm_merger efe66a6*   sign-off   +7.7       0      -2.8 FF  0     0       22,224, 55.6%
+merger-signoff-5  rrm_merger efe66a6*   sign-off   +7.7       0      -2.8 FF  0     0       22,224, 55.6%
 top-synth         rrm_top    4e8f65b    synthesis                                           31,908 + 8 partitions
 top-place-1       rrm_top    33a7e2b    placement  -308       -835.9                        36,186
 top-place-2       rrm_top    dbe5f11    placement  -71        -18.4                         37,451
@@ -36,7 +37,8 @@ top-groute-5      rrm_top    959c6c6    glob. rte  -125.0     -8.9   +9.9     0 
 top-place-6       rrm_top    959c6c6    placement  +1.1       0      +45.9          0       39,826, 72% of core
 top-cts-6         rrm_top    959c6c6    clock tree -86.3      -0.2   +3.5 FF        0       47,129
 top-groute-6      rrm_top    959c6c6    glob. rte  -65.9      -0.2   -40.0    0             47,534
-top-route-6       rrm_top    959c6c6    route                                       5,710   not finished, 3rd pass
+top-route-6       rrm_top    959c6c6    route      -98.3      -15.6  -78.4    0     0       47,534, route alone
+top-eco-6         rrm_top    959c6c6    ECO        -42.4 est.        +5.0 FF        2,244   stalled, not kept
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build
@@ -49,8 +51,9 @@ input gating of its child, and differs from the frozen RTL only in the registere
 enable. From top-cts-5 on, slack counts the port budgets from the mean clock arrival, and the
 top's hold column is the worse of SS and FF. top-groute-5's figures are after its repair
 (-320.9 ps before it). The sixth pass rebuilt the top on the partition's closure run, and its
-global route has no timing repair (``top_backend.rst``). top-route-6's DRC figure is the router's
-count after its third iteration, since the run had not finished when this table was written.
+global route has no timing repair (``top_backend.rst``). top-route-6's figures are the final stage's
+on its extracted route (TNS in ns); top-eco-6's DRC figure is the router's count
+when the record was written, and its slack is the stage's estimate before rerouting.
 
 Records:
 

@@ -292,15 +292,45 @@ back, and leaves the bump pins alone. ``place_pin`` crashed in a session with th
 loaded, so each pin's box is replaced. The floorplan should place them on the tracks in the next
 pass, which makes this step find nothing to do.
 
-The second attempt is converging. The router's counts after each iteration::
+The second attempt routed clean in six iterations (75 minutes on 8 threads, 21.6 GB at its
+peak), and ``check_antennas`` found no violation::
 
    [INFO DRT-0199]   Number of violations = 25586.
    [INFO DRT-0199]   Number of violations = 7033.
    [INFO DRT-0199]   Number of violations = 5710.
+   [INFO DRT-0199]   Number of violations = 302.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 0.
+   6_1_route: 0 router markers left
 
-The first iteration took 20 minutes, the next two about 10 each. The fourth was still running
-(2,941 violations at 60%) when this record was written, so the routed database, the ECO, GDS and
-the sign-off run of the top do not exist yet.
+ECO on the routed top
+---------------------
+
+The ECO (top-eco-6) read the extracted route and found setup and hold worse than the global
+route had estimated::
+
+   eco, routed: ss setup -98.3 ps, hold -78.4 ps
+   eco, routed: ff setup 81.8 ps, hold -49.4 ps
+
+Slew repair added 240 buffers on 182 nets, setup repair swapped 707 cells to a faster Vt, sized
+up 94 and added 37 buffers, and hold repair added 255 buffers. On the stage's own estimate for the
+changed nets this left::
+
+   eco, after repair: ss setup -42.4 ps, hold 14.7 ps
+   eco, after repair: ff setup 80.8 ps, hold 5.0 ps
+   eco: 1957 nets to route again
+
+The incremental detailed route then stopped in its third iteration::
+
+   [ERROR DRT-1231] Pin u_xbar.g_inst\[6\].u_stage.data_1\[31\]$_DFF_P_/SI does not have access point
+   eco: attempt 1, wires of net20570 destroyed (a pin without access)
+
+The stage's retry unrouted that pin's net and called the router again, which started over on
+every net that the first call had left open. The second call converged slowly (36,832, 19,198,
+14,803, 7,200, 6,706 and 6,556 violations, mostly shorts on M3 and M5 and end-of-line keep-out
+on M2 to M5), so the first sign-off run of the top was made on the clean route alone
+(``make top-final TOP_FINAL_FROM=route``) while the ECO ran on. Its setup and hold misses are
+the ones the ECO was to repair.
 
 Early grid analysis
 -------------------

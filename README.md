@@ -28,7 +28,7 @@ given.
 | Channels between instances | at most 12 um | 11.964 um | top-place-5 |
 | Die | 2:1 | 622.352 x 311.560 um (1.998) | top-place-5 |
 | Cells | about 169,000 placed (8 x 19,000 + 17,000) | 8 x 19,227 + 39,826 = 193,642 placed; after the trees and repair 8 x 22,224 + 47,129 | merger-place-5, top-place-6, merger-closure-4, top-cts-6 |
-| SLVT | at most 25% of cells | partition 5.2% (routed), top 0.7% (placed) | merger-final-1, top-place-6 |
+| SLVT | at most 25% of cells | partition 5.0%, top 4.2%, total 4.8% (final netlists) | merger-closure-4, top-route-6 |
 | Static IR | 3% per rail at 1.25 x peak (0.3% partition, 2.1% top, at peak) | partition 0.21% at its peak workload (47.3 mW); top early estimate VDD 0.48%, VDD_SW 0.68%, VSS 0.80% | merger-closure-4, top-place-5 |
 | Idle standard-cell power | at most 15% of full load | partition 6.15% (0.845 of 13.751 mW); top and total not measured | own_checks on merger-closure-4 |
 | Partition power, peak workload | (input to the top's IR) | 47.3 mW, 35.0 mW of it in the 8 SRAMs | merger-closure-4 |
@@ -36,9 +36,11 @@ given.
 
 ## Status
 
-The design is not signed off. The partition is routed, has GDS and a whole `signoff run`; the top
-has its clock tree and global route, and its first detailed route was still running at the last
-record (`runs/top_backend.rst`). It has no GDS or whole `signoff run` yet.
+The design is not signed off. The partition is routed, has GDS and a whole `signoff run`
+(merger-signoff-5, recorded in `runs/signoff.csv`). The top routes clean (top-route-6), its ECO
+stalled in detailed routing, and its final database is the route alone, which misses setup by
+98.3 ps at SS and hold by 78.4 ps (`runs/top_backend.rst`). Its GDS merge stops on a missing
+SRAM cell, so it has no GDS or whole `signoff run` yet.
 
 Closed:
 
