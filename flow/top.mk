@@ -162,7 +162,9 @@ $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP
 $(TOP_BUILD)/6_final.odb: $(TOP_FINAL_SOURCE) $(TOP_STAMPS)/final
 	TOP_FINAL_SOURCE=$(TOP_FINAL_SOURCE) $(TOP_OPENROAD) flow/scripts/top_final.tcl > $(TOP_LOGS)/6_final.log 2>&1 || { tail -30 $(TOP_LOGS)/6_final.log; exit 1; }
 
-# The instances' cells come from the partition's own GDS. KLayout reads the LEF paths of the
+# The instances' cells come from the partition's own GDS. The kit's SRAM macro has an abstract
+# and no layout, so its cell stays empty at both levels (GDS_ALLOW_EMPTY), as in the partition's
+# merge; the partition GDS carries it as an empty cell. KLayout reads the LEF paths of the
 # .lyt relative to the DEF's folder, so the layer file is written beside the DEF.
 TOP_LAYOUT = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 TOP_MERGER_GDS = build/rrm_merger/6_final.gds
@@ -174,12 +176,12 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_MERGER_GDS) $(TOP_STAMP
 	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(abspath $(TOP_MERGER_VIEWS))/rrm_merger.lef
-	klayout -zz -rd design_name=rrm_top -rd in_def=$(TOP_BUILD)/6_final.def \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rrm_top -rd in_def=$(TOP_BUILD)/6_final.def \
 	  -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(TOP_MERGER_GDS))" \
 	  -rd seal_file="" -rd out_file=$(TOP_BUILD)/6_final.new.gds \
 	  -rd tech_file=$(TOP_BUILD)/6_final.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/6_gds.log 2>&1 || { tail -30 $(TOP_LOGS)/6_gds.log; exit 1; }
-	! grep -i -E 'warn|error' $(TOP_LOGS)/6_gds.log | grep -v -E 'DEF UNITS does not match'
+	! grep -i -E 'warn|error' $(TOP_LOGS)/6_gds.log | grep -v -E 'GDS_ALLOW_EMPTY|DEF UNITS does not match'
 	mv $(TOP_BUILD)/6_final.new.gds $@
 
 # Shift simulation of the final top with every instance's final netlist, all twenty chains at once.

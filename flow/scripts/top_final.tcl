@@ -5,6 +5,20 @@ read_top_sdc
 set_propagated_clock [all_clocks]
 set reports $build/reports
 
+# NAMES
+# Verilog gives nets and instances of one module one name space. The tree's own repeaters and
+# their output nets were created with the same names, which a simulator rejects, so any net that
+# shares an instance's name gets the suffix _net.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed away from instance names"
+
 # DATABASE AND NETLIST
 # Both are written before extraction, which drops the router's patches.
 write_db $build/6_final.odb.new

@@ -15,7 +15,8 @@ mkdir -p "$work"
 
 # CHAIN TRACE
 # All twenty chains are followed from scan_in to scan_out through SI and QN, buffers, inverters
-# and the isolation clamps. Chains 0 to 15 enter an instance at its scan_in pin and are traced on
+# and the isolation clamps, and through the AND2 gates that pass scan_in to the instances only in
+# scan_mode (the gate's other input goes back through buffers to the scan_mode port). Chains 0 to 15 enter an instance at its scan_in pin and are traced on
 # inside the partition's netlist. The clamp list for the bench comes from the same pass.
 python3 - "$top_netlist" "$merger_netlist" "$work" <<'PYTHON'
 import re, sys
@@ -31,7 +32,7 @@ def bits(expression):
     return [expression]
 
 def parse(text):
-    loads, outputs, clamps, drivers = {}, {}, [], {}
+    loads, outputs, clamps, drivers, gates = {}, {}, [], {}, []
     for cell, name, body in instance_pattern.findall(text):
         if cell in ('module', 'input', 'output', 'wire'):
             continue
@@ -46,6 +47,8 @@ def parse(text):
             loads.setdefault(single['A'], []).append(('inverter', name, single.get('Y')))
         elif cell.startswith('AND2') and '.u_clamp.' in name:
             clamps.append((name, single.get('A'), single.get('B'), single.get('Y')))
+        elif cell.startswith('AND2'):
+            gates.append((name, single.get('A'), single.get('B'), single.get('Y')))
         elif cell == 'rrm_merger':
             for bit, net in enumerate(pins.get('scan_in', [])):
                 loads.setdefault(net, []).append(('instance', name, bit))
@@ -60,6 +63,11 @@ def parse(text):
                 break
             net = drivers[net]
         return net
+    for name, a, b, y in gates:
+        if root(a) == 'scan_mode' and root(b) != 'scan_mode':
+            loads.setdefault(b, []).append(('buffer', name, y))
+        elif root(b) == 'scan_mode' and root(a) != 'scan_mode':
+            loads.setdefault(a, []).append(('buffer', name, y))
     roots = {}
     for name, a, b, y in clamps:
         for net in (a, b):
