@@ -72,7 +72,7 @@ $(TOP_STAMPS)/stitch: top-force
 	$(call top_stamp,flow/scripts/top_stitch.tcl $(TOP_SETUP) constraints/rrm_top_func.sdc)
 
 $(TOP_STAMPS)/cts: top-force $(TOP_MERGER_VIEWS)/rrm_merger_insertion_ss.txt $(TOP_MERGER_VIEWS)/rrm_merger_insertion_ff.txt
-	$(call top_stamp,flow/scripts/top_cts.tcl flow/scripts/top_clock_report.tcl $(TOP_CORNERS) $(TOP_SDC) $(TOP_LIBS) $(TOP_MERGER_VIEWS)/rrm_merger_insertion_ss.txt $(TOP_MERGER_VIEWS)/rrm_merger_insertion_ff.txt)
+	$(call top_stamp,flow/scripts/top_cts.tcl flow/scripts/top_clock_groups.tcl flow/scripts/top_clock_report.tcl $(TOP_CORNERS) $(TOP_SDC) $(TOP_LIBS) $(TOP_MERGER_VIEWS)/rrm_merger_insertion_ss.txt $(TOP_MERGER_VIEWS)/rrm_merger_insertion_ff.txt)
 
 $(TOP_STAMPS)/route: top-force
 	$(call top_stamp,flow/scripts/top_route.tcl $(TOP_CORNERS))

@@ -24,15 +24,22 @@ proc net_pins {} {
 
 remove_fillers
 set before [net_pins]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 
 # CLOCK SINKS ACROSS THE SRAMS
 # A few clock nets of the tree still reach registers on both sides of the SRAMs between the logic
 # columns, up to 180 ps of clock slew at TT. Registers more than 30 um from their clock driver get
-# a BUFx4 of their own, one for each group within 20 um.
+# a BUFx4 of their own, one for each group within 20 um. Each buffer stands where the routed net
+# reached the register nearest to it, so its input later takes over that register's node of the
+# extracted parasitics.
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set sink_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set sink_buffers 0
+set sink_nodes {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {[$net isSpecial] || $driver eq "NULL"} continue
@@ -61,6 +68,11 @@ foreach net [$block getNets] {
     $buffer setLocation $gx $gy
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
+    set nearest [lindex [lsort -real -index 0 [lmap iterm $sinks {
+      lassign [$iterm getAvgXY] found sx sy
+      list [expr {abs($sx - $gx) + abs($sy - $gy)}] [[$iterm getInst] getName]
+    }]] 0 1]
+    lappend sink_nodes $nearest [$buffer getName]
     set output [odb::dbNet_create $block clknet_eco_$sink_buffers]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
@@ -77,21 +89,97 @@ global_connect
 # PARASITICS
 # The routed database is extracted in a session of its own (merger_extract.tcl). Extraction
 # changes the wires that it has read, and a detailed route after it in the same session found
-# 3,405 nets broken. Slew is repaired on placement parasitics first, because with only the
-# extracted ones repair_design falls back to wire load models.
+# 3,405 nets broken. Placement estimates come first, because repair then estimates the nets
+# that it changes, and with the extracted parasitics alone it falls back to wire load models.
 estimate_parasitics -placement
-repair_design -slew_margin 20
-read_spef -corner ss $build/5_3_route.spef
-read_spef -corner ff $build/5_3_route.spef
+
+# The sink buffers' inputs take over their registers' nodes in a copy of the extracted
+# parasitics. Without that the inputs had no wire at all, and hold repair saw the far registers'
+# clock up to 73 ps early at FF.
+set file [open $build/5_3_route.spef]
+set spef [read $file]
+close $file
+set spef_names [dict create]
+foreach line [split [string range $spef 0 [string first *PORTS $spef]] \n] {
+  if {[scan $line {*%d %s} number name] == 2} {
+    dict set spef_names [string map {\\ {}} $name] $number
+  }
+}
+set nodes {}
+foreach {register buffer} $sink_nodes {
+  lappend nodes "*[dict get $spef_names [string map {\\ {}} $register]]:CLK " "$buffer:A "
+}
+set file [open $build/5_4_eco_input.spef w]
+puts -nonewline $file [string map $nodes $spef]
+close $file
+unset spef spef_names
+read_spef -corner ss $build/5_4_eco_input.spef
+read_spef -corner ff $build/5_4_eco_input.spef
 report_corner_slacks "eco, routed"
+
+# LONG NETS ACROSS THE SRAMS
+# Nets from one logic column to the other are routed round the middle SRAMs through the band
+# above them, about 170 um for 60 um across, and some far loads reached 330 ps of slew at SS
+# behind a BUFx10. Where a load breaks the limit, the loads beyond the SRAMs get a buffer in that
+# band, halfway across, which halves the wire on either side and puts the route's real path into
+# the estimate.
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+tee -quiet -variable slews {report_check_types -max_slew -scenes ss -violators -no_line_splits}
+set long_nets {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $slews] {
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+  if {[$net getSigType] eq "SIGNAL" && $net ni $long_nets} {
+    lappend long_nets $net
+  }
+}
+foreach net $long_nets {
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  set far [lmap iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found sx sy
+    expr {[$iterm isInputSignal] && abs($sx - $x) + abs($sy - $y) > 30 * $dbu ? $iterm : [continue]}
+  }]
+  if {$far eq {}} continue
+  set fx [expr {[tcl::mathop::+ {*}[lmap iterm $far {lindex [$iterm getAvgXY] 1}]] / [llength $far]}]
+  set between [lmap box $macros {
+    expr {[$box xMin] >= min($x, $fx) && [$box xMax] <= max($x, $fx) ? $box : [continue]}
+  }]
+  if {$between eq {}} continue
+  set left [tcl::mathfunc::min {*}[lmap box $between {$box xMin}]]
+  set right [tcl::mathfunc::max {*}[lmap box $between {$box xMax}]]
+  set top [tcl::mathfunc::max {*}[lmap box $between {$box yMax}]]
+  set place [list [expr {min(max(($x + $fx) / 2.0, $left), $right) / double($dbu)}] [expr {$top / double($dbu) + 1.0}]]
+  set pins [lmap iterm $far {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins -location $place \
+    -buffer_name wirebuf_eco_ -net_name wirenet_eco_
+  puts "eco: [llength $far] loads of [$net getName] on a buffer at ($place)"
+}
+report_corner_slacks "eco, long nets buffered"
+
+# Slew is then repaired on the extracted parasitics, where a weak driver is the cause.
+repair_design -slew_margin 20
 
 # REPAIR
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
-# Hold is repaired with 10 ps to spare, because flat timing at the top reads hold inside the
-# block 4 to 6 ps worse than the block alone.
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40
+# Hold is repaired with 15 ps to spare. Flat timing at the top reads hold inside the block 4 to
+# 6 ps worse than the block alone, and the clock nets that the sink buffers change are routed
+# again, with up to 12 fF more or less wire from one route to the next.
+repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 40
+
+# Cells that the ECO neither added nor resized are locked while the new ones are legalised, so
+# that no other clock net moves and has to be routed again.
+set locked [lmap inst [$block getInsts] {
+  set name [$inst getName]
+  expr {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName] ? $inst : [continue]}
+}]
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 report_corner_slacks "eco, after repair"
 

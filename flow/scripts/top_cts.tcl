@@ -27,7 +27,12 @@ proc place_buffer {name master x y} {
   return $inst
 }
 
+# Nets and instances of one Verilog module share one name space, so a net that would take its
+# repeater's name gets the suffix _net.
 proc new_clock_net {name} {
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    set name ${name}_net
+  }
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
   return $net
@@ -41,9 +46,11 @@ proc port_sinks {port} {
 
 # CORE CLOCK TRUNK
 # The trunk runs from the west pin along the spine to a root buffer at its centre, which drives
-# two half-trunk buffers and four taps at the centres of the instance columns. Each tap feeds the two root clock gates of its
-# column directly, so the instances are clocked early, and the top's registers in its quarter
-# through a balance buffer, whose subtree the tree builder makes.
+# two half-trunk buffers and four taps at the centres of the instance columns. Each tap feeds the
+# two root clock gates of its column directly, so the instances are clocked early, and a
+# balance buffer for the top's sinks in its quarter. Behind the balance buffer the top's clock
+# gates and its ungated registers part onto a gate buffer and a register buffer, whose subtrees
+# the tree builder makes, so that each group can be brought to the target alone.
 set root_master BUFx16f_ASAP7_75t_L
 set clock_port_net [[$block findBTerm clk] getNet]
 set sinks [port_sinks clk]
@@ -90,7 +97,6 @@ foreach side {0 1} {
 }
 
 set taps {}
-set balance_nets {}
 foreach column [lsort -integer [dict keys $columns]] {
   set x [lindex $column_x $column]
   set tap [place_buffer clk_tap_$column $root_master $x $spine_middle]
@@ -99,36 +105,68 @@ foreach column [lsort -integer [dict keys $columns]] {
   [$tap findITerm Y] connect $tap_net
   set balance [place_buffer clk_balance_$column BUFx12f_ASAP7_75t_L $x [expr {$spine_middle + 1080}]]
   [$balance findITerm A] connect $tap_net
-  set balance_net [new_clock_net clk_registers_$column]
-  [$balance findITerm Y] connect $balance_net
-  lappend taps $x $tap_net $balance_net
-  lappend balance_nets $balance_net
+  set column_net [new_clock_net clk_column_$column]
+  [$balance findITerm Y] connect $column_net
+  set branches {}
+  foreach {name net_name offset} [list clk_gates_$column clk_gates_$column 2160 \
+                                       clk_ungated_$column clk_registers_$column -1080] {
+    set buffer [place_buffer $name BUFx12f_ASAP7_75t_L $x [expr {$spine_middle + $offset}]]
+    [$buffer findITerm A] connect $column_net
+    set net [new_clock_net $net_name]
+    [$buffer findITerm Y] connect $net
+    lappend branches $net
+  }
+  lappend taps $x $tap_net {*}$branches
 }
 
-# Root gates go to the tap of their instance's column, every other sink to the register net of
-# the nearest tap.
+# Root gates go to the tap of their instance's column, the top's clock gates to the gate net of
+# the nearest tap and its ungated registers to the register net of the nearest tap.
 set gated_nets {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
   set best ""
   set best_distance 1e18
-  foreach {tap_x tap_net balance_net} $taps {
+  foreach {tap_x tap_net gate_net register_net} $taps {
     set distance [expr {abs($x - $tap_x)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best [list $tap_net $balance_net]
+      set best [list $tap_net $gate_net $register_net]
     }
   }
+  lassign $best tap_net gate_net register_net
   $iterm disconnect
   if {[string match *u_root_gate* [$inst getName]]} {
     # An ICGx1 gave 220 ps of slew into the instance's clock pin (14 fF).
     $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
-    [$inst findITerm CLK] connect [lindex $best 0]
+    [$inst findITerm CLK] connect $tap_net
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    $iterm connect $gate_net
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
   } else {
-    $iterm connect [lindex $best 1]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend gated_nets [[$inst findITerm GCLK] getNet]
+    $iterm connect $register_net
+  }
+}
+
+# A branch without sinks would leave a buffer that drives nothing, and so would a column with
+# neither branch.
+set branch_nets {}
+foreach {tap_x tap_net gate_net register_net} $taps {
+  foreach net [list $gate_net $register_net] {
+    if {[llength [$net getITerms]] > 1} {
+      lappend branch_nets $net
+      continue
+    }
+    set buffer [[$net getFirstOutput] getInst]
+    set column_net [[$buffer findITerm A] getNet]
+    puts "cts: [$net getName] has no sinks, [$buffer getName] removed"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    if {[llength [$column_net getITerms]] == 1} {
+      set balance [[$column_net getFirstOutput] getInst]
+      puts "cts: [$column_net getName] has no branches, [$balance getName] removed"
+      odb::dbInst_destroy $balance
+      odb::dbNet_destroy $column_net
     }
   }
 }
@@ -156,7 +194,7 @@ foreach iterm $axi_sinks {
 # Only the register nets and the gated nets get trees. The trunk and the taps stay as placed.
 set_wire_rc -clock -layer M5
 legalize
-set tree_nets [concat $balance_nets $gated_nets [list $axi_tree]]
+set tree_nets [concat $branch_nets $gated_nets [list $axi_tree]]
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
@@ -168,8 +206,9 @@ write_db $build/5_2_cts_tree.odb
 
 # BALANCE
 # The instances' registers sit the partition's insertion delay behind their clock pin, as its
-# timing view reports. The top's registers are brought to the same arrival at SS by a chain of
-# buffers behind each balance buffer, and the register clock to the core clock's registers.
+# timing view reports. The top's registers are brought to the same arrival at SS by chains of
+# buffers in front of the balance buffers, the register buffers and the gates, and the register
+# clock to the core clock's registers.
 set insertion [dict create]
 foreach scene {ss ff} {
   set file [open $views/rrm_merger_insertion_$scene.txt]
@@ -217,51 +256,168 @@ proc register_clock_pins {net} {
   return $pins
 }
 
+# Clock pins of the gates below a net, through the tree's buffers.
+proc gate_clock_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [[[$iterm getInst] getMaster] getName]
+      if {[string match ICG* $name]} {
+        lappend pins $iterm
+      } elseif {[string match BUF* $name]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      }
+    }
+  }
+  return $pins
+}
+
+# DELAY CHAINS
+# A chain of delay buffers stands in front of an input pin, at its cell. It grows and shrinks at
+# the pin's end, so a chain can be trimmed after the arrivals are measured again.
 set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
-proc lengthen {driver count prefix} {
+proc lengthen {sink count prefix} {
   global delay_master
-  set input [[$driver findITerm A] getNet]
-  lassign [$driver getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create [ord::get_db_block] $delay_master ${prefix}_$index]
+  set block [ord::get_db_block]
+  set input [$sink getNet]
+  lassign [[$sink getInst] getLocation] x y
+  set index 0
+  for {set added 0} {$added < $count} {incr added} {
+    while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $block $delay_master ${prefix}_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
-    set input [odb::dbNet_create [ord::get_db_block] ${prefix}_net_$index]
+    set input [odb::dbNet_create $block ${prefix}_net_$index]
     $input setSigType CLOCK
     [$buffer findITerm Y] connect $input
   }
-  [$driver findITerm A] disconnect
-  [$driver findITerm A] connect $input
+  $sink disconnect
+  $sink connect $input
 }
 
-set pin_iterms {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend pin_iterms [$inst findITerm clk] }
+proc shorten {sink count prefix} {
+  for {set removed 0} {$removed < $count} {incr removed} {
+    set net [$sink getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    if {![string match ${prefix}_* [$buffer getName]] || [llength [$net getITerms]] != 2} break
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $sink connect $input
+  }
+  return $removed
 }
-set target [expr {[mean_arrival $pin_iterms] + [dict get $insertion ss]}]
+
+proc pin_arrival_target {} {
+  global block insertion
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend pins [$inst findITerm clk] }
+  }
+  return [expr {[mean_arrival $pins] + [dict get $insertion ss]}]
+}
+
 # A BUFx4 behind another, lightly loaded, takes 26 ps at SS.
 set step [sta::time_ui_sta 26]
-foreach column [lsort -integer [dict keys $columns]] {
-  set net [$block findNet clk_registers_$column]
-  set pins [register_clock_pins $net]
-  if {[llength $pins] == 0} {
-    puts "cts: column $column has no registers of its own"
-    continue
-  }
-  set arrival [mean_arrival $pins]
-  set count [expr {max(0, int(round(($target - $arrival) / $step)))}]
-  puts [format "cts: column %d registers at %.1f ps, target %.1f ps, %d delay buffers" $column \
-    [expr {$arrival * 1e12}] [expr {$target * 1e12}] $count]
-  lengthen [$block findInst clk_balance_$column] $count clk_delay_$column
+proc steps_early {pins} {
+  global target step
+  return [expr {int(round(($target - [mean_arrival $pins]) / $step))}]
 }
+
+# GROUPS
+# Every gate and every column's ungated registers form a group. The group that arrives latest
+# sets the column's chain behind the balance buffer, and every other group gets a chain of its
+# own below the branch point, so the column's registers keep the chain as a common path.
+set target [pin_arrival_target]
+set references {}
+set groups {}
+foreach column [lsort -integer [dict keys $columns]] {
+  set column_groups {}
+  set net [$block findNet clk_gates_$column]
+  if {$net ne "NULL"} {
+    foreach pin [gate_clock_pins $net] {
+      lappend column_groups [list $pin clk_delay_gate_[[$pin getInst] getId] \
+        [register_clock_pins [[[$pin getInst] findITerm GCLK] getNet]]]
+    }
+  }
+  set net [$block findNet clk_registers_$column]
+  if {$net ne "NULL"} {
+    lappend column_groups [list [[$block findInst clk_ungated_$column] findITerm A] \
+      clk_delay_registers_$column [register_clock_pins $net]]
+  }
+  if {![llength $column_groups]} continue
+  set latest ""
+  set latest_arrival -1.0
+  foreach group $column_groups {
+    set arrival [mean_arrival [lindex $group 2]]
+    if {$arrival > $latest_arrival} {
+      set latest_arrival $arrival
+      set latest $group
+    }
+  }
+  lappend references [list [[$block findInst clk_balance_$column] findITerm A] clk_delay_$column [lindex $latest 2]]
+  lappend groups {*}[lsearch -all -inline -exact -not $column_groups $latest]
+  puts [format "cts: column %d, %d groups, latest at %.1f ps, target %.1f ps" $column \
+    [llength $column_groups] [expr {$latest_arrival * 1e12}] [expr {$target * 1e12}]]
+}
+
+# The first buffer of a chain costs more than a step, since it also slows the slew into the cell
+# behind it, and the legalizer spreads a chain's buffers apart, so the chains are sized and then
+# trimmed on fresh estimates. A group that would only undo its last trim is left as it is,
+# because it sits within a buffer of the target.
+proc trim_chains {chains last_counts} {
+  set counts {}
+  foreach chain $chains last $last_counts {
+    lassign $chain sink prefix pins
+    set count [steps_early $pins]
+    if {$count != 0 && $count == -$last} {
+      set count 0
+    }
+    if {$count > 0} {
+      lengthen $sink $count $prefix
+    } elseif {$count < 0} {
+      set count [expr {-[shorten $sink [expr {-$count}] $prefix]}]
+    }
+    lappend counts $count
+  }
+  return $counts
+}
+
+# The column chains are sized and trimmed once, since every group of the column moves with
+# them, and the groups' own chains are trimmed until they settle.
+set reference_counts [lrepeat [llength $references] 0]
+set group_counts [lrepeat [llength $groups] 0]
+for {set round 1} {$round <= 6} {incr round} {
+  legalize
+  estimate_parasitics -placement
+  set target [pin_arrival_target]
+  if {$round <= 2} {
+    set changes [trim_chains $references $reference_counts]
+    set reference_counts $changes
+  } else {
+    set changes [trim_chains $groups $group_counts]
+    set group_counts $changes
+  }
+  set added [tcl::mathop::+ 0 {*}[lmap count $changes {expr {max(0, $count)}}]]
+  set removed [tcl::mathop::+ 0 {*}[lmap count $changes {expr {max(0, -$count)}}]]
+  puts [format "cts: balance round %d, target %.1f ps, %d delay buffers added, %d removed" $round \
+    [expr {$target * 1e12}] $added $removed]
+  if {$round > 3 && $added == 0 && $removed == 0} break
+}
+
+legalize
 estimate_parasitics -placement
 set core_arrival [mean_arrival [register_clock_pins $trunk]]
 set axi_arrival [mean_arrival [register_clock_pins $axi_tree]]
 set count [expr {max(0, int(round(($core_arrival - $axi_arrival) / $step)))}]
 puts [format "cts: register clock at %.1f ps, core clock at %.1f ps, %d delay buffers" \
   [expr {$axi_arrival * 1e12}] [expr {$core_arrival * 1e12}] $count]
-lengthen $axi_root $count axi_clk_delay
+lengthen [$axi_root findITerm A] $count axi_clk_delay
 
 legalize
 check_placement -verbose
@@ -293,6 +449,8 @@ check_supplies
 estimate_parasitics -placement
 report_corner_slacks "cts, after repair"
 source flow/scripts/top_clock_report.tcl
+source [file dirname [info script]]/top_clock_groups.tcl
+report_clock_groups $build/reports/clock_groups.rpt
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout cap slew} -digits 1 > $build/reports/5_2_cts_paths.txt
 report_checks -path_delay min -scenes ff -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $build/reports/5_2_cts_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_2_cts_electrical.txt

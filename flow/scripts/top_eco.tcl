@@ -7,7 +7,9 @@ set block [ord::get_db_block]
 set reports $build/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Each net's pins and their places, to find the wires that repair invalidates.
+# Each net's pins, their places and their cells' footprints, to find the wires that repair
+# invalidates. A resized cell has other pin shapes; a threshold swap keeps the layout of its pins,
+# so the cell's name is compared without its threshold suffix.
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -15,7 +17,8 @@ proc net_pins {} {
     set places {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend places "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+      set footprint [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]
+      lappend places "[$inst getName]/[[$iterm getMTerm] getName] $footprint [$inst getLocation] [$inst getOrient]"
     }
     dict set pins [$net getName] [lsort $places]
   }
@@ -24,6 +27,10 @@ proc net_pins {} {
 
 remove_fillers
 set before [net_pins]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 
 # PARASITICS
@@ -40,7 +47,22 @@ report_top_timing 6_2_eco_before
 # REPAIR
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10
+
+# Cells that the ECO neither added nor resized are locked while the new ones are legalised. In
+# run top-eco-6 the legaliser moved their neighbours as well, 1,957 nets had to be routed again
+# and the detailed route did not converge; now only the changed cells' nets are.
+set locked [lmap inst [$block getInsts] {
+  set name [$inst getName]
+  expr {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName] ? $inst : [continue]}
+}]
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
 legalize
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 report_corner_slacks "eco, after repair"
 

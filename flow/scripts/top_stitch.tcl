@@ -128,10 +128,52 @@ for {set spare [expr {$chain_count - [dict size $domains]}]} {$spare > 0} {incr 
   dict incr chains_of $busiest
 }
 
+# CLOCK SUBTREES
+# The clock tree gives every gate's flops a subtree of their own, and the ungated flops one per
+# instance column, on the tap nearest to them. Scan links inside a subtree see little clock skew,
+# so they need few hold buffers, while links between subtrees see the whole derated skew of the
+# paths below the tap.
+set columns [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  regexp {(\d+)$} [$inst getName] -> number
+  set box [$inst getBBox]
+  dict set columns [expr {$number % 4}] [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc clock_subtree {inst} {
+  global columns
+  set net [[$inst findITerm CLK] getNet]
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$source getName]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  set x [lindex [$inst getLocation] 0]
+  set best ""
+  set best_distance 1e18
+  dict for {column column_x} $columns {
+    if {abs($x - $column_x) < $best_distance} {
+      set best_distance [expr {abs($x - $column_x)}]
+      set best $column
+    }
+  }
+  return "ungated $best"
+}
+
 # CHAIN ORDER
 # Flops follow a Hilbert curve over the core, stretched to its outline, which starts at the
 # south end of the east edge and ends at its north end, where the scan ports are. A domain's
-# flops are cut along the curve into equal chains.
+# flops are taken one subtree after another, the subtrees in the curve's order of their centres
+# and each subtree's flops in the curve's order, and cut into equal chains.
 proc hilbert_index {x y} {
   set side 1024
   set index 0
@@ -153,18 +195,41 @@ proc hilbert_index {x y} {
 set core [$block getCoreArea]
 set along [expr {double([$core dy]) / 1023}]
 set across [expr {double([$core dx]) / 1023}]
+proc curve_index {x y} {
+  global core along across
+  set north [expr {min(1023, max(0, int(($y - [$core yMin]) / $along)))}]
+  set west [expr {min(1023, max(0, int(([$core xMax] - $x) / $across)))}]
+  return [hilbert_index $north $west]
+}
+
 set orders {}
 set chain_domains {}
+set subtree_count 0
 set sizes [lmap domain [dict keys $domains] {list $domain [llength [dict get $domains $domain]]}]
 foreach domain [lmap size [lsort -integer -index 1 $sizes] {lindex $size 0}] {
-  set curve {}
+  set subtrees [dict create]
   foreach flop [dict get $domains $domain] {
     lassign $flop inst x y
-    set north [expr {min(1023, max(0, int(($y - [$core yMin]) / $along)))}]
-    set west [expr {min(1023, max(0, int(([$core xMax] - $x) / $across)))}]
-    lappend curve [list $inst [hilbert_index $north $west]]
+    dict lappend subtrees [clock_subtree $inst] [list $inst $x $y [curve_index $x $y]]
   }
-  set curve [lmap point [lsort -integer -index 1 $curve] {lindex $point 0}]
+  set ranked {}
+  dict for {subtree members} $subtrees {
+    set x_sum 0
+    set y_sum 0
+    foreach member $members {
+      incr x_sum [lindex $member 1]
+      incr y_sum [lindex $member 2]
+    }
+    set size [llength $members]
+    lappend ranked [list [curve_index [expr {$x_sum / $size}] [expr {$y_sum / $size}]] $subtree]
+  }
+  set curve {}
+  foreach entry [lsort -integer -index 0 $ranked] {
+    foreach member [lsort -integer -index 3 [dict get $subtrees [lindex $entry 1]]] {
+      lappend curve [lindex $member 0]
+    }
+  }
+  incr subtree_count [dict size $subtrees]
   set total [llength $curve]
   set pieces [dict get $chains_of $domain]
   for {set piece 0} {$piece < $pieces} {incr piece} {
@@ -186,6 +251,7 @@ foreach domain [lmap size [lsort -integer -index 1 $sizes] {lindex $size 0}] {
     lappend chain_domains $domain
   }
 }
+puts "stitch: $subtree_count clock subtrees"
 
 # PORT BUFFERS
 # scan_in[16] to scan_in[19] have no reader until now, so each gets its own buffer at the pin.
