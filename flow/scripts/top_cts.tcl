@@ -108,7 +108,7 @@ foreach column [lsort -integer [dict keys $columns]] {
   set column_net [new_clock_net clk_column_$column]
   [$balance findITerm Y] connect $column_net
   set branches {}
-  foreach {name net_name offset} [list clk_gates_$column clk_gates_$column 2160 \
+  foreach {name net_name offset} [list clk_gates_$column clk_gate_branch_$column 2160 \
                                        clk_ungated_$column clk_registers_$column -1080] {
     set buffer [place_buffer $name BUFx12f_ASAP7_75t_L $x [expr {$spine_middle + $offset}]]
     [$buffer findITerm A] connect $column_net
@@ -338,7 +338,7 @@ set references {}
 set groups {}
 foreach column [lsort -integer [dict keys $columns]] {
   set column_groups {}
-  set net [$block findNet clk_gates_$column]
+  set net [$block findNet clk_gate_branch_$column]
   if {$net ne "NULL"} {
     foreach pin [gate_clock_pins $net] {
       lappend column_groups [list $pin clk_delay_gate_[[$pin getInst] getId] \

@@ -34,15 +34,32 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # PARASITICS
-# The routed wires come from the extraction session (top_extract.tcl). Slew and capacitance are
-# repaired on placement parasitics first, since with extracted ones alone repair_design falls back
-# to wire load models; the test ports are freed for it as at placement.
+# The routed wires come from the extraction session (top_extract.tcl). Placement estimates are
+# set first, so that repair estimates the nets that it changes; with the extracted parasitics
+# alone it falls back to wire load models.
 estimate_parasitics -placement
-buffer_scan_enable {repair_design -slew_margin 10}
 read_spef -corner ss $build/6_1_route.spef
 read_spef -corner ff $build/6_1_route.spef
 report_corner_slacks "eco, routed"
 report_top_timing 6_2_eco_before
+
+# SLEW
+# Slew and capacitance are repaired on the extracted parasitics, with the test ports freed as at
+# placement. Repaired on placement estimates (run top-eco-6), the route-only final of top-route-6
+# still had 1,283 pins over the slew limit at SS, up to 0.89 ns on channel data nets whose routed
+# wire was longer than the estimate.
+# The one tie cell drove the buffers of axi_bresp[0] and axi_rresp[0] at their pins, far apart,
+# with 1.48 ns of slew. Each load gets its own tie cell beside it.
+foreach master {TIELOx1_ASAP7_75t_L TIELOx1_ASAP7_75t_R TIELOx1_ASAP7_75t_SL} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      repair_tie_fanout -separation 1 $master/L
+      break
+    }
+  }
+}
+buffer_scan_enable {repair_design -slew_margin 10}
+report_corner_slacks "eco, slew repaired"
 
 # REPAIR
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
