@@ -100,6 +100,7 @@ merger-closure-1  row gap, grid, leaf buffers moved; to route     +15.8     -5.7
 merger-closure-2  20 um sink clusters; ECO, final, sign-off       +10.9     +10.7     59 min
 merger-closure-3  ECO with clock sink buffers and 60 um nets      -502.6    -244.5    32 min
 merger-closure-4  ECO with clock sink buffers only; sign-off      +7.7      -2.8      26 min
+merger-closure-5  ECO on extracted parasitics, band buffers; s-o  +13.3     +9.6      29 min
 ================= =============================================== ========= ========= =======
 
 Slack is in ps on extracted parasitics. Run 1 was judged by our own timing of the extracted
@@ -141,19 +142,48 @@ The signal slew misses of run 4 are again nets from placement buffers on one sid
 to loads on the other, such as ``place2914`` (``BUFx3`` at x = 51 um) with 16 loads at x = 96 to
 100 um. The ECO's rerouting made them longer than in run 2.
 
+Run 5: the ECO on extracted parasitics
+--------------------------------------
+
+Run 5 repeats the ECO on the route of run 4 with four changes, each from a miss of run 4:
+
+- Each clock sink buffer stands where the routed net reached the register nearest to it, and in a
+  copy of the extracted parasitics (``5_4_eco_input.spef``) its input takes over that register's
+  node. In run 4 the buffers' inputs had no wire at all, and hold repair saw the far registers'
+  clock up to 73 ps early at FF.
+- Nets over the slew limit whose far loads lie beyond the SRAMs get a ``BUFx12f`` in the band
+  above the SRAMs, halfway across, for those loads (eight nets, 61 loads).
+- ``repair_design`` runs on the extracted parasitics, with placement estimates only for the nets
+  that it changes, and hold is repaired with 15 ps to spare (10 before).
+- Cells that the ECO neither added nor resized are locked while the new ones are legalised, so
+  that only the nets of changed cells are routed again (551 in run 5).
+
+From the stage's log::
+
+   eco, routed: ss setup 8.7 ps, hold -38.4 ps
+   eco, routed: ff setup 346.6 ps, hold -8.0 ps
+   [INFO RSZ-0038] Inserted 23 buffers in 45 nets.
+   [INFO RSZ-0032] Inserted 235 hold buffers.
+   eco, after repair: ss setup 9.8 ps, hold 15.4 ps
+   eco, after repair: ff setup 346.7 ps, hold 15.0 ps
+   eco: 551 nets to route again
+   route: no router markers
+   final: ss setup 13.3 ps, hold 13.7 ps
+   final: ff setup 348.5 ps, hold 9.6 ps
+
+The whole sign-off run on it is merger-signoff-6 (runs/merger_signoff.rst): hold passes at every
+corner, and one pin is left over the slew limit, at 323.3 ps. The partition's insertion delay
+is 345.8 ps at SS and 199.9 ps at FF, against 345.7 and 199.7 ps in run 4, and its abstract is
+unchanged, so the top reads the new views from its clock tree on.
+
 Not done or not checked
 -----------------------
 
-- Hold at FF (-2.8 ps) and signal slew (57 pins) still fail, so ``--record`` was not run and
-  ``runs/signoff.csv`` has no row. Both come from logic and clock sinks placed on both sides of
-  the SRAMs between the logic columns. The clock sink split belongs in the clock tree stage,
-  ahead of its timing repair, and the long nets need buffering at the column edges during
-  placement. Neither was rerun in the time left.
-- The views in ``build/rrm_merger/views`` (LEF, SS, TT and FF Liberty, netlist) and
-  ``6_final.gds`` are those of run 4. The views of run 3 stood there for about half an hour.
-- The route stage now takes 932 hold buffers at global route, after 876 at the clock tree
-  (751 and 438 in ``merger-final-1``). Register insertion delay at SS spreads from 294 to
-  456 ps, against 277 to 365 ps before.
-- CI's ``merger-place``, ``merger-check``, the known-bad case and ``merger-views`` ran on the
-  new floorplan, and ``merger-early`` ended ``SIGNOFF PARTIAL`` with 5 checks passed and none
-  failed. The scan shift simulation was not rerun on the new netlist.
+- One pin misses the slew limit by 3.3 ps (merger-signoff-6). The band buffers were placed only
+  for nets already over the limit.
+- The clock sink split still belongs in the clock tree stage, ahead of its timing repair, and the
+  long nets need buffering at the column edges during placement; both are done by the ECO on the
+  routed database instead.
+- The route stage takes 932 hold buffers at global route, after 876 at the clock tree (751 and
+  438 in ``merger-final-1``). Register insertion delay at SS spreads from 294 to 456 ps, against
+  277 to 365 ps before.
