@@ -86,6 +86,8 @@ idle-power-bad:
 	@mkdir -p $(CHECKS_BUILD)
 	! POWER_BUILD=$(CHECKS_BUILD)/power_bad bash scripts/idle_power.sh merger tests/cases/idle_cg_force.args > $(CHECKS_BUILD)/power_bad.log 2>&1
 	grep -q '^FAIL idle power is' $(CHECKS_BUILD)/power_bad.log
+	! POWER_BUILD=tests/cases/idle_total_incomplete bash scripts/idle_power.sh total > $(CHECKS_BUILD)/power_total_bad.log 2>&1
+	grep -q '^FAIL total: .* holds no complete run' $(CHECKS_BUILD)/power_total_bad.log
 
 # SLVT SHARE
 slvt-share:

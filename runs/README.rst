@@ -39,6 +39,7 @@ top-cts-6         rrm_top    959c6c6    clock tree -86.3      -0.2   +3.5 FF    
 top-groute-6      rrm_top    959c6c6    glob. rte  -65.9      -0.2   -40.0    0             47,534
 top-route-6       rrm_top    959c6c6    route      -98.3      -15.6  -78.4    0     0       47,534, route alone
 top-eco-6         rrm_top    959c6c6    ECO        -42.4 est.        +5.0 FF        2,244   stalled, not kept
+top-signoff-6     rrm_top    959c6c6    sign-off   -81.0      -4.8   -62.9    0     0       47,535, route alone
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build
@@ -54,6 +55,9 @@ top's hold column is the worse of SS and FF. top-groute-5's figures are after it
 global route has no timing repair (``top_backend.rst``). top-route-6's figures are the final stage's
 on its extracted route (TNS in ns); top-eco-6's DRC figure is the router's count
 when the record was written, and its slack is the stage's estimate before rerouting.
+top-signoff-6 is the whole sign-off run on the route-only final of top-route-6, with the
+partition's Liberty views; its TNS is the run's total over register endpoints in func at SS
+(ns), and its slack includes the outputs.
 
 Records:
 
@@ -63,6 +67,8 @@ Records:
 - ``merger_backend.rst``: scan chains, clock tree, routing, GDS and the whole sign-off run.
 - ``merger_closure.rst``: the closure of routing, clock slew and IR drop, and the ECO stage.
 - ``merger_signoff.rst``: the verdict lines of the partition's last whole sign-off run.
+- ``top_signoff.rst``: the verdict lines of the top's first whole sign-off run, its failures by
+  class and its figures.
 - ``top_synthesis.rst``: threshold voltages and the top's cell count.
 - ``top_floorplan_grid.rst``: the top's outline, pins, grids, bumps and the early drop analysis.
 - ``top_placement.rst``: placement, channel 15's loop, ``dec_ready`` and global route.

@@ -4,8 +4,9 @@ Flat timing, idle power and SLVT share
 These are the project's own checks for what the sign-off command does not measure: timing of
 the whole hierarchy in one session, the idle share of standard-cell power, and the SLVT share of
 cells. ``flow/checks.mk`` holds their targets. The partition's data are those of its sign-off run
-(``merger-final-1``, commit 2664b4a). The top is not routed yet, so every top-level figure below
-comes from a development run on its placed database and is no sign-off result.
+(``merger-final-1``, commit 2664b4a) in the first sections. The top-level figures there come
+from development runs on its placed database and are no sign-off result; those on the routed top
+are in the section "On the routed top".
 
 SLVT share
 ----------
@@ -143,9 +144,61 @@ Floorplan checks on other databases
 The utilization counts every instance, so the fill and decap of the final database are counted
 too. The top check passes on the global route database, with every channel 11.964 um wide.
 
+On the routed top
+-----------------
+
+``make own-checks`` and ``make idle-power`` on the route-only final top of top-route-6
+(top-signoff-6, commit f5c476f) with the partition of merger-closure-4.
+
+Flat timing, each mode and corner in a session of its own, the top's SPEF and each instance's
+SPEF read::
+
+   =================== ============ ============ ============== ===================
+   Mode, corner        Setup (ps)   Hold (ps)    Unconstrained  Drivers without
+                                                                full parasitics
+   =================== ============ ============ ============== ===================
+   func SS             -118.1 (309) -95.7 (132)  0              2
+   func FF             +49.7        -27.0 (163)  0              2
+   func_off SS         -80.6 (280)  -62.9 (24)   1,112          2
+   func_off FF         +57.9        -17.4 (14)   1,112          2
+   scan_shift SS       +3937.0      -95.7 (132)  0              2
+   scan_shift FF       +3966.7      -27.0 (163)  0              2
+   =================== ============ ============ ============== ===================
+
+Violating endpoints are in brackets. The worst setup path is ``u_core_reset_sync.stage_2`` to
+``dec_valid[1]``, whose last buffer drives 51.7 fF of routed wire to the pin. The worst hold path
+is ``ch_data[0]`` into ``g_channel[0].u_channel.u_entries.data_1[0]``: the register sits behind a
+clock gate and two more tree levels, clocked at 805.5 ps against the 634.8 ps at which the input
+delay is counted, so the input's own 89 ps do not cover it. Before the final stage renamed the
+tree's nets away from their repeaters' names, 12 drivers lacked parasitics; 2 are left, which were
+not identified in this run.
+
+Idle power::
+
+   POWER rrm_top idle 5.0326 mW full 21.4524 mW ratio 23.46% idle leakage 0.1509 mW
+   FAIL idle power is 23.46% of full load, above 15%
+   instance clock edges in the top idle window: 0, partition idle taken as 0.0296 mW
+   POWER total idle 5.269 mW full 131.457 mW ratio 4.01% (rrm_top + 8 x rrm_merger)
+   idle_power: total: PASS
+
+The top alone misses its 15%: its trunk, taps, delay chains and ungated registers keep running
+when idle. The total had refused to count a level that failed its own ratio. It now counts any
+level whose two runs completed and whose only failure is the ratio; a level with any other
+failure still leaves the total without figures, as the known-bad case
+``tests/cases/idle_total_incomplete`` (a top run with pins left without activity) shows::
+
+   FAIL total: tests/cases/idle_total_incomplete/top/power.log holds no complete run
+
+SLVT share, ``make slvt-share``::
+
+   level        copies      LVT      RVT     SLVT  SLVT %
+   rrm_top           1    20203    25342     1990     4.2
+   rrm_merger        8     5684    15439     1101     5.0
+   total                  65675   148854    10798     4.8
+   slvt_share: PASS
+
 Not run or not checked
 ----------------------
 
-- Flat timing at FF for func and func_off, and at SS for scan_shift, was not run.
-- No flat, power or SLVT figure of the routed top exists. The total idle share is not measured.
+- The two drivers without complete parasitics in flat timing on the routed top were not named.
 - The power windows are 400 cycles of one workload each. Glitches are not counted.

@@ -362,18 +362,39 @@ clocks, no parasitics)::
 
 So the rows removed beside the instances leave every cell within reach of a tap.
 
+Final, GDS and scan shift on the route alone
+--------------------------------------------
+
+``make top-final top-gds top-scan-sim TOP_FINAL_FROM=route`` on top-route-6 (commit f5c476f):
+
+- The GDS merge had stopped on ``LEF Cell 'fakeram_256x64' has no matching GDS/OAS cell``. The
+  kit's SRAM has an abstract and no layout, so the partition's GDS carries it as an empty cell.
+  The top's merge now allows it as the partition's does (``GDS_ALLOW_EMPTY``), and the GDS is
+  written with no other warning.
+- The scan tracer stopped at ``scan_in[0]``: the top passes ``scan_in[15:0]`` to the instances
+  through AND gates with ``scan_mode`` (``inst_scan_in``). It now passes such a gate when its other
+  input goes back through buffers to the ``scan_mode`` port.
+- Verilator then rejected the netlist: the trunk repeaters and their output nets shared names
+  (``clk_trunk_west_0`` and nine more), and Verilog gives nets and instances of a module one name
+  space. The final stage renames such nets with the suffix ``_net``, and the tree no longer
+  creates them in the next pass.
+- The root clock gates had been sized up to ``ICGx4_ASAP7_75t_L``, which had no simulation model.
+  The kit-cell models now give every clock gate size and threshold of the kit the behaviour of
+  ``ICGx1_ASAP7_75t_R``.
+
+The shift simulation then passed on all twenty chains (1,612 or 1,613 flops through each
+instance, 276 to 2,259 in the top's own four chains, 1,152 clamps held open), and the copy with
+one SI pin tied low failed as it must. The whole sign-off run of this final top is top-signoff-6
+(runs/top_signoff.rst).
+
 Not done or not checked
 -----------------------
 
-- The top's detailed route has not finished (top-route-6). The extraction, the ECO on the routed
-  database (``top_extract.tcl``, ``top_eco.tcl``), the final database, GDS, flat timing, the
-  top's scan shift simulation on its final netlist and the whole sign-off runs of the top in
-  func, func_off and scan_shift have never run.
-- top-groute-6 misses hold by 40.0 ps at SS and 13.0 ps at FF on the input paths that the
-  stronger pin buffers made faster. The ECO is to repair them on extracted parasitics.
-- The ungated registers of the top are clocked about 180 ps ahead of those behind clock gates
-  (SS, global route), so input paths into ungated registers lose that much of their budget, and
-  links from gated to ungated registers need hold buffers (5,615 in top-cts-6). The tree builds
-  one subtree for both. Balancing the two groups, and ordering the scan chains by subtree, is
-  the next change to the tree.
-- The SLVT share and idle power of the whole design, which need the top's final netlist.
+- The top's ECO on the routed database has not converged (top-eco-6), so its final database is
+  the route alone, with the setup, hold and slew misses that the ECO was to repair.
+- The pins are moved onto the routing tracks by the route stage, not placed there by the
+  floorplan.
+- The ungated registers of the top are clocked about 90 ps ahead of those behind clock gates
+  (port skew in top-signoff-6). The tree builds one subtree for both; a tree with separate gate
+  and register branches is the next change.
+- The ``VDD`` drop of 5.33% in the south border rows (top-signoff-6) has no fix yet.

@@ -11,7 +11,8 @@ limit_pct=15
 copies=8
 
 # TOTAL
-# The top and eight copies of the partition, from the figures of the two runs.
+# The top and eight copies of the partition, from the figures of the two runs, also where one
+# level missed its own ratio.
 if [ "$level" = total ]; then
   python3 - "$work/merger/power.log" "$work/top/power.log" $copies $limit_pct <<'PYTHON'
 import re, sys
@@ -30,9 +31,14 @@ for path in sys.argv[1:3]:
         sys.exit(1)
     if match.group(5):
         development = True
-    elif not re.search(r'^idle_power: \w+: PASS$', text, re.M):
-        print(f'FAIL total: {path} holds no passing run')
-        sys.exit(1)
+    else:
+        # A level that missed only its own ratio still measured both runs in full, and its
+        # figures count in the total. Any other failure leaves the level without figures.
+        others = [line for line in re.findall(r'^FAIL .*$', text, re.M)
+                  if not line.startswith('FAIL idle power is')]
+        if others or not re.search(r'^idle_power: \w+: (PASS|1 failures)$', text, re.M):
+            print(f'FAIL total: {path} holds no complete run')
+            sys.exit(1)
     figures[match.group(1)] = [float(match.group(n)) for n in (2, 3, 4)]
 
 # The partition's idle run keeps its clock running. Where the top's idle run shows that the root

@@ -21,26 +21,26 @@ given.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition routed and extracted: setup +7.7 ps at SS, hold -2.8 ps at FF (2 endpoints); top on global-route parasitics: setup -65.9 ps and hold -40.0 ps at SS, no overflow | merger-closure-4, top-groute-6 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition routed and extracted: setup +7.7 ps at SS, hold -2.8 ps at FF (2 endpoints); top routed, without its ECO: setup -81.0 ps, hold -62.9 ps at SS; flat across the hierarchy: setup -118.1 ps, hold -95.7 ps at SS | merger-closure-4, top-signoff-6 |
 | Throughput | 1,000 beats per kilocycle per instance | 1,000 (partition workload), 1,000 (top workload, 8 instances) | bench, 959c6c6 |
 | Latency, last beat to decoder | at most 12 cycles | 10 (worst of N = 1, 2, 3, 4, 5, 512) | bench `+test=latency`, 959c6c6 |
 | Instance utilization | 54% | 53.7% placed, 55.6% after the clock tree and routing | merger-closure-4 |
 | Channels between instances | at most 12 um | 11.964 um | top-place-5 |
 | Die | 2:1 | 622.352 x 311.560 um (1.998) | top-place-5 |
 | Cells | about 169,000 placed (8 x 19,000 + 17,000) | 8 x 19,227 + 39,826 = 193,642 placed; after the trees and repair 8 x 22,224 + 47,129 | merger-place-5, top-place-6, merger-closure-4, top-cts-6 |
-| SLVT | at most 25% of cells | partition 5.0%, top 4.2%, total 4.8% (final netlists) | merger-closure-4, top-route-6 |
-| Static IR | 3% per rail at 1.25 x peak (0.3% partition, 2.1% top, at peak) | partition 0.21% at its peak workload (47.3 mW); top early estimate VDD 0.48%, VDD_SW 0.68%, VSS 0.80% | merger-closure-4, top-place-5 |
-| Idle standard-cell power | at most 15% of full load | partition 6.15% (0.845 of 13.751 mW); top and total not measured | own_checks on merger-closure-4 |
+| SLVT | at most 25% of cells | partition 5.0%, top 4.2%, total 4.8% (final netlists) | merger-closure-4, top-signoff-6 |
+| Static IR | 3% per rail at 1.25 x peak (0.3% partition, 2.1% top, at peak) | partition 0.21% at its peak workload (47.3 mW); top at sign-off VDD 5.33% (fails, in the south border rows), VDD_SW and VSS pass | merger-closure-4, top-signoff-6 |
+| Idle standard-cell power | at most 15% of full load | total 4.01% (5.27 of 131.46 mW); partition 6.15%; top alone 23.46% (5.03 of 21.45 mW) | own checks on merger-closure-4, top-signoff-6 |
 | Partition power, peak workload | (input to the top's IR) | 47.3 mW, 35.0 mW of it in the 8 SRAMs | merger-closure-4 |
-| Timing in every mode, both corners | closed | partition: setup met in func and scan_shift at SS, TT and FF, hold -2.8 ps at FF; top not routed | merger-closure-4 |
+| Timing in every mode, both corners | closed | partition: setup met in func and scan_shift at SS, TT and FF, hold -2.8 ps at FF; top: setup missed in func and func_off at SS, hold missed in every mode at SS, TT and FF | merger-closure-4, top-signoff-6 |
 
 ## Status
 
-The design is not signed off. The partition is routed, has GDS and a whole `signoff run`
-(merger-signoff-5, recorded in `runs/signoff.csv`). The top routes clean (top-route-6), its ECO
-stalled in detailed routing, and its final database is the route alone, which misses setup by
-98.3 ps at SS and hold by 78.4 ps (`runs/top_backend.rst`). Its GDS merge stops on a missing
-SRAM cell, so it has no GDS or whole `signoff run` yet.
+The design is not signed off. Both levels have GDS and a whole `signoff run`, recorded in
+`runs/signoff.csv`: the partition SIGNOFF FAIL only on its stale record row (merger-signoff-5),
+the top SIGNOFF FAIL (top-signoff-6, `runs/top_signoff.rst`). The top routes clean
+(top-route-6), its ECO stalled in detailed routing, and its final database is the route alone,
+with the setup, hold and slew misses that the ECO was to repair.
 
 Closed:
 
@@ -62,20 +62,27 @@ Closed:
   (top-groute-6, `runs/top_backend.rst`).
 - Our own checks, each seen to fail on a bad input: the floorplan and scan checks of each level,
   the clamp check, the four-state simulation (20 passed), the scan shift simulations of both
-  levels, flat timing (now with the registers behind clock gates timed in scan shift), idle
-  power and the SLVT share (`runs/own_checks.rst`).
+  levels (the top's on its final netlist, all twenty chains), flat timing (now with the registers
+  behind clock gates timed in scan shift), idle power and the SLVT share (`runs/own_checks.rst`).
+- The top's GDS, and its first whole sign-off run in func, func_off and scan_shift at SS, TT and
+  FF (top-signoff-6): 22 checks passed, DRC, LVS, gate-level simulation, equivalence, power,
+  grid and routing among them. Its structure and crossing failures were entries missing from
+  the configuration and pass now (`--only structure,crossings`).
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- The top has no finished detailed route, GDS or whole sign-off run, so no flat timing on routed
-  data, no top IR at sign-off, no scan shift simulation of the top's final netlist, and no idle
-  power or SLVT share of the whole design. Its global route (resistance-aware layer assignment,
-  a BUFx12f at every north and south input pin) misses setup by 65.9 ps on `dec_ready[1]` and
-  hold by 40.0 ps on input paths at SS, which the ECO on the routed database is to repair. The
-  stages from extraction to the top's sign-off are written but have never run.
-- The top's ungated registers are clocked about 180 ps ahead of those behind clock gates, which
-  costs the input ports their budget and needs 5,615 hold buffers. The tree is to balance the
-  two groups and the scan chains to follow the subtrees.
+- The top misses in top-signoff-6: setup -74.8 ps (235 endpoints) and -81.0 ps at the outputs,
+  hold -59.9 ps at SS on the channel data inputs, 1,283 pins over the slew limit, port skew 90.2
+  ps against 50, and `VDD` drop 5.33% against 2.1% in the south border rows, where the channel
+  pin buffers are packed. Flat timing misses setup by 118.1 ps and hold by 95.7 ps at SS in
+  func; 2 drivers lack complete parasitics in every mode, and func_off has 1,112 unconstrained
+  scan inputs. The ECO on the routed database, which was to repair the timing and slew misses,
+  has not converged.
+- The top's ungated registers are clocked about 90 ps ahead of those behind clock gates (port
+  skew), which costs the input ports their hold budget and needs many hold buffers. The tree is
+  to balance the two groups and the scan chains to follow the subtrees.
+- The top alone draws 23.46% of its full load when idle (its clock tree and ungated registers
+  keep running); the design's total is 4.01%.
 - Mutant 31 of the partition (`store_count_next[0]` stuck at 0 in the ingress buffer's held
   count) survives. It cannot change `in_ready`: the mutated and the true count agree below 7,
   and the store never holds more than 6 entries after reset. A 1-induction run in Yosys showed
