@@ -153,25 +153,29 @@ On the routed top
 Flat timing, each mode and corner in a session of its own, the top's SPEF and each instance's
 SPEF read::
 
-   =================== ============ ============ ============== ===================
-   Mode, corner        Setup (ps)   Hold (ps)    Unconstrained  Drivers without
-                                                                full parasitics
-   =================== ============ ============ ============== ===================
-   func SS             -118.1 (309) -95.7 (132)  0              2
-   func FF             +49.7        -27.0 (163)  0              2
-   func_off SS         -80.6 (280)  -62.9 (24)   1,112          2
-   func_off FF         +57.9        -17.4 (14)   1,112          2
-   scan_shift SS       +3937.0      -95.7 (132)  0              2
-   scan_shift FF       +3966.7      -27.0 (163)  0              2
-   =================== ============ ============ ============== ===================
+   =================== ============ ============ ==============
+   Mode, corner        Setup (ps)   Hold (ps)    Unconstrained
+   =================== ============ ============ ==============
+   func SS             -118.1 (309) -95.7 (132)  0
+   func FF             +49.7        -27.0 (163)  0
+   func_off SS         -80.6 (280)  -62.9 (24)   1,112
+   func_off FF         +57.9        -17.4 (14)   1,112
+   scan_shift SS       +3937.0      -95.7 (132)  0
+   scan_shift FF       +3966.7      -27.0 (163)  0
+   =================== ============ ============ ==============
 
 Violating endpoints are in brackets. The worst setup path is ``u_core_reset_sync.stage_2`` to
 ``dec_valid[1]``, whose last buffer drives 51.7 fF of routed wire to the pin. The worst hold path
 is ``ch_data[0]`` into ``g_channel[0].u_channel.u_entries.data_1[0]``: the register sits behind a
 clock gate and two more tree levels, clocked at 805.5 ps against the 634.8 ps at which the input
 delay is counted, so the input's own 89 ps do not cover it. Before the final stage renamed the
-tree's nets away from their repeaters' names, 12 drivers lacked parasitics; 2 are left, which were
-not identified in this run.
+tree's nets away from their repeaters' names, 12 drivers lacked parasitics. The first run on the
+renamed netlist still failed every mode on 2, which the script now names: ``clk_balance_3/Y`` and
+``place18071/Y``. Each drives a net with no other pin (column 3 has no ungated register, and the
+placement buffer lost its loads), so there is no wire to extract and nothing to time. The script
+now counts such drivers apart ("without a load") and fails only on drivers whose nets reach a pin
+or port; the figures above are from the second run of every mode. The two unloaded cells are
+left in the design.
 
 Idle power::
 
@@ -200,5 +204,5 @@ SLVT share, ``make slvt-share``::
 Not run or not checked
 ----------------------
 
-- The two drivers without complete parasitics in flat timing on the routed top were not named.
+- The two unloaded drivers (``clk_balance_3``, ``place18071``) were not removed from the top.
 - The power windows are 400 cycles of one workload each. Glitches are not counted.

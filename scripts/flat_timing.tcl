@@ -154,17 +154,27 @@ if {[catch {
     set section [lrange [split [regsub {Found \d+ partially.*} $annotation {}] \n] 1 end]
     set unannotated 0
     set dangling 0
+    set unloaded 0
     foreach name $section {
       set name [string trim $name]
       if {$name eq ""} continue
       set pin [sta::find_pin $name]
       if {$pin ne "NULL" && [$pin net] eq "NULL"} {
         incr dangling
+      } elseif {$pin ne "NULL" &&
+                ![llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"]] &&
+                ![llength [get_ports -quiet -of_objects [get_nets -of_objects [get_pins $name]]]]} {
+        # A driver whose net reaches no pin and no port has no wire to extract and times nothing.
+        incr unloaded
+        puts "driver without a load: $name"
       } else {
         incr unannotated
+        if {$unannotated <= 20} {
+          puts "unannotated driver: $name"
+        }
       }
     }
-    puts "parasitics: $unannotated drivers unannotated, $partial partially, $dangling without a net"
+    puts "parasitics: $unannotated drivers unannotated, $partial partially, $dangling without a net, $unloaded without a load"
     if {!$development && ($unannotated || $partial)} {
       fail "[expr {$unannotated + $partial}] drivers without complete parasitics"
     }

@@ -75,8 +75,7 @@ Open, with figures in `signoff/pending` and `runs/`:
   hold -59.9 ps at SS on the channel data inputs, 1,283 pins over the slew limit, port skew 90.2
   ps against 50, and `VDD` drop 5.33% against 2.1% in the south border rows, where the channel
   pin buffers are packed. Flat timing misses setup by 118.1 ps and hold by 95.7 ps at SS in
-  func; 2 drivers lack complete parasitics in every mode, and func_off has 1,112 unconstrained
-  scan inputs. The ECO on the routed database, which was to repair the timing and slew misses,
+  func, and func_off has 1,112 unconstrained scan inputs. The ECO on the routed database, which was to repair the timing and slew misses,
   has not converged.
 - The top's ungated registers are clocked about 90 ps ahead of those behind clock gates (port
   skew), which costs the input ports their hold budget and needs many hold buffers. The tree is
