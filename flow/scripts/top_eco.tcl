@@ -33,6 +33,20 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# TIE CELLS
+# The one tie cell drove the buffers of axi_bresp[0] and axi_rresp[0] at their pins, far apart,
+# with 1.48 ns of slew. Each load gets its own tie cell beside it. This comes before any
+# parasitics are set: after read_spef, repair_design stopped on EST-0104 (inconsistent parasitics
+# state) once the tie nets had changed.
+foreach master {TIELOx1_ASAP7_75t_L TIELOx1_ASAP7_75t_R TIELOx1_ASAP7_75t_SL} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      repair_tie_fanout -separation 1 $master/L
+      break
+    }
+  }
+}
+
 # PARASITICS
 # The routed wires come from the extraction session (top_extract.tcl). Placement estimates are
 # set first, so that repair estimates the nets that it changes; with the extracted parasitics
@@ -48,16 +62,6 @@ report_top_timing 6_2_eco_before
 # placement. Repaired on placement estimates (run top-eco-6), the route-only final of top-route-6
 # still had 1,283 pins over the slew limit at SS, up to 0.89 ns on channel data nets whose routed
 # wire was longer than the estimate.
-# The one tie cell drove the buffers of axi_bresp[0] and axi_rresp[0] at their pins, far apart,
-# with 1.48 ns of slew. Each load gets its own tie cell beside it.
-foreach master {TIELOx1_ASAP7_75t_L TIELOx1_ASAP7_75t_R TIELOx1_ASAP7_75t_SL} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master} {
-      repair_tie_fanout -separation 1 $master/L
-      break
-    }
-  }
-}
 buffer_scan_enable {repair_design -slew_margin 10}
 report_corner_slacks "eco, slew repaired"
 
