@@ -24,7 +24,13 @@ the same files. Verdict lines::
    SIGNOFF FAIL rrm_merger (not signed off): 25 passed; failed: slack; open: electrical
 
 Every check not listed passed. Hold now passes at every corner, so the two hold rows of the
-pending list failed as stale and were removed. The one slew pin left is the only open item.
+pending list failed as stale and were removed. The run was then repeated on the same database
+with the rows gone (merger-signoff-7, same command) and ended::
+
+   SIGNOFF OPEN rrm_merger (not signed off): 26 passed; open: electrical
+
+The one slew pin left is the only open item. The figures of merger-signoff-7 are those recorded
+in ``signoff.csv``.
 
 ============================ ================== ==================
 Figure                       merger-signoff-5   merger-signoff-6

@@ -387,6 +387,38 @@ instance, 276 to 2,259 in the top's own four chains, 1,152 clamps held open), an
 one SI pin tied low failed as it must. The whole sign-off run of this final top is top-signoff-6
 (runs/top_signoff.rst).
 
+Seventh pass: gate and register branches
+----------------------------------------
+
+The seventh pass rebuilds the top from its scan stitching on the partition of merger-closure-5
+(same abstract, insertion delay 345.8 ps at SS and 199.9 ps at FF). Its tree gives each column's
+tap two branches below the balance buffer: one for the clock gates and one for the ungated
+registers, each balanced on its own. The scan chains take one clock subtree after another (73
+subtrees), so a chain's links see little skew. The nets of the tree no longer take their
+repeaters' names. A first build of this tree (not kept) named the gate branch's net like its
+buffer, so the balance step did not find it: 85.9 ps of skew across the hierarchy at SS and
+4,086 hold buffers.
+
+Arrival of the core clock at the top's registers, SS and FF, top-cts-7::
+
+   ss all      ungated   1374 pins  min  767.0  max  807.9  mean  776.5  median  775.7 ps
+   ss all      gated     5404 pins  min  760.3  max  802.8  mean  786.2  median  786.0 ps
+   ss all      gate        68 pins  min  621.2  max  706.3  mean  679.6  median  687.0 ps
+   ff all      ungated   1374 pins  min  424.1  max  453.9  mean  428.8  median  428.0 ps
+   ff all      gated     5404 pins  min  412.3  max  438.9  mean  427.9  median  427.6 ps
+
+The ungated and the gated registers now arrive within 10 ps of each other at SS, where top-cts-6
+had them about 180 ps apart. Skew across the hierarchy is -5.8 ps at SS and -39.6 ps at FF.
+
+=========================================== ============ ============
+Clock tree (placement parasitics)           top-cts-6    top-cts-7
+=========================================== ============ ============
+Setup SS after repair                       -86.3        -19.9
+Hold SS / FF after repair                   +3.5 FF      +14.0 / +11.3
+Hold buffers                                5,615        1,080
+Cells after the tree                        47,129       42,696
+=========================================== ============ ============
+
 Not done or not checked
 -----------------------
 
