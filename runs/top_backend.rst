@@ -419,6 +419,32 @@ Hold buffers                                5,615        1,080
 Cells after the tree                        47,129       42,696
 =========================================== ============ ============
 
+ECO trial with locked cells on top-route-6
+------------------------------------------
+
+The ECO stage now repairs slew on the extracted parasitics, gives each load of the one tie cell
+its own tie cell, locks every cell that it neither added nor resized while the new ones are
+legalised, and routes again the nets of resized cells as well as those of moved and new ones.
+It was tried on the route of top-route-6 with 4 threads (top-eco-6b, outside the flow's build
+folder)::
+
+   [INFO RSZ-0042] Inserted 2 tie TIELOx1_ASAP7_75t_L instances.
+   eco, routed: ss setup -98.3 ps, hold -78.4 ps
+   [INFO RSZ-0038] Inserted 726 buffers in 815 nets.
+   [INFO RSZ-0032] Inserted 264 hold buffers.
+   eco, after repair: ss setup -42.5 ps, hold 16.2 ps
+   eco, after repair: ff setup 80.8 ps, hold 5.0 ps
+   eco: 2430 nets to route again
+
+A first attempt had called ``repair_tie_fanout`` after ``read_spef``, and ``repair_design`` then
+stopped on ``EST-0104 inconsistent parasitics state``; the tie cells are now repaired before any
+parasitics are set. The detailed route of the 2,430 nets still reported 28,695 violations at
+80% of its first iteration after 29 minutes, as many as the first iteration of the whole top's
+route. The trial was stopped there, so that the seventh pass's route had the memory (21 GB
+each). Repair on the routed top needs a change set that the incremental detailed route can
+finish: fewer slew buffers (the slew repair is the larger part) or repair before detailed
+routing.
+
 Not done or not checked
 -----------------------
 
