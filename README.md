@@ -21,10 +21,10 @@ given.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition routed and extracted: setup +7.7 ps at SS, hold -2.8 ps at FF (2 endpoints); top routed, without its ECO: setup -81.0 ps, hold -62.9 ps at SS; flat across the hierarchy: setup -118.1 ps, hold -95.7 ps at SS | merger-closure-4, top-signoff-6 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition routed and extracted: setup +13.3 ps at SS, hold +9.6 ps at FF; top routed, without its ECO: setup -81.0 ps, hold -62.9 ps at SS; flat across the hierarchy: setup -118.1 ps, hold -95.7 ps at SS | merger-closure-4, top-signoff-6 |
 | Throughput | 1,000 beats per kilocycle per instance | 1,000 (partition workload), 1,000 (top workload, 8 instances) | bench, 959c6c6 |
 | Latency, last beat to decoder | at most 12 cycles | 10 (worst of N = 1, 2, 3, 4, 5, 512) | bench `+test=latency`, 959c6c6 |
-| Instance utilization | 54% | 53.7% placed, 55.6% after the clock tree and routing | merger-closure-4 |
+| Instance utilization | 54% | 53.7% placed, 55.8% after the clock tree, routing and ECO | merger-closure-5 |
 | Channels between instances | at most 12 um | 11.964 um | top-place-5 |
 | Die | 2:1 | 622.352 x 311.560 um (1.998) | top-place-5 |
 | Cells | about 169,000 placed (8 x 19,000 + 17,000) | 8 x 19,227 + 39,826 = 193,642 placed; after the trees and repair 8 x 22,224 + 47,129 | merger-place-5, top-place-6, merger-closure-4, top-cts-6 |
@@ -32,7 +32,7 @@ given.
 | Static IR | 3% per rail at 1.25 x peak (0.3% partition, 2.1% top, at peak) | partition 0.21% at its peak workload (47.3 mW); top at sign-off VDD 5.33% (fails, in the south border rows), VDD_SW and VSS pass | merger-closure-4, top-signoff-6 |
 | Idle standard-cell power | at most 15% of full load | total 4.01% (5.27 of 131.46 mW); partition 6.15%; top alone 23.46% (5.03 of 21.45 mW) | own checks on merger-closure-4, top-signoff-6 |
 | Partition power, peak workload | (input to the top's IR) | 47.3 mW, 35.0 mW of it in the 8 SRAMs | merger-closure-4 |
-| Timing in every mode, both corners | closed | partition: setup met in func and scan_shift at SS, TT and FF, hold -2.8 ps at FF; top: setup missed in func and func_off at SS, hold missed in every mode at SS, TT and FF | merger-closure-4, top-signoff-6 |
+| Timing in every mode, both corners | closed | partition: setup and hold met in func and scan_shift at SS, TT and FF; top: setup missed in func and func_off at SS, hold missed in every mode at SS, TT and FF | merger-closure-4, top-signoff-6 |
 
 ## Status
 
@@ -51,10 +51,11 @@ Closed:
 - RTL of both levels, frozen at 959c6c6 (below), the reference model and self-checking benches.
   At both levels signoff's lock, design, bench, coverage and mutant checks pass in CI.
 - The partition: scan chains, clock tree with the SRAMs on the register tree, routing with no
-  marker, an ECO stage, GDS, final views one corner a session, and a whole sign-off run
-  (merger-closure-4, `runs/merger_closure.rst`, `runs/merger_signoff.rst`): SIGNOFF OPEN, 26
-  checks passed, routing, DRC, LVS, gate-level simulation, equivalence, crossings, clock slew and
-  IR among them, and slack, electrical and record open on the rows of `signoff/pending`.
+  marker, an ECO stage on the extracted parasitics, GDS, final views one corner a session, and a
+  whole sign-off run (merger-closure-5, merger-signoff-7, `runs/merger_closure.rst`,
+  `runs/merger_signoff.rst`): SIGNOFF OPEN, 26 checks passed, slack, routing, DRC, LVS,
+  gate-level simulation, equivalence, crossings, clocks and IR among them, and electrical open
+  on one slew pin (323.3 ps against 320).
 - The top: rows only in the spine and borders, channel pins packed about the centre, four scan
   chains, a designed clock trunk with the top's registers balanced to the partition's insertion
   delay (-0.8 ps at SS, -37.6 ps at FF across the hierarchy, top-cts-6), and a global route with
@@ -87,8 +88,7 @@ Open, with figures in `signoff/pending` and `runs/`:
   and the store never holds more than 6 entries after reset. A 1-induction run in Yosys showed
   this, and the same run with bit 1 stuck found a difference at depth 7. The run is not part of
   the repository. Every other mutant of both levels is caught.
-- The partition misses hold at FF by 2.8 ps on 2 endpoints, and 57 pins exceed the 320 ps slew
-  limit at SS (worst 446.9 ps). Its figures are not recorded in `runs/signoff.csv` yet.
+- One pin of the partition exceeds the 320 ps slew limit at SS (323.3 ps, merger-signoff-7).
 - The cell count is off the estimate: 193,550 placed cells against about 169,000, the top alone
   39,734 against 17,000 (two-entry buffers of about 5,600 data bits, crossbar muxes, 1,152
   clamps). Nothing was padded or cut.
