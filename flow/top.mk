@@ -184,6 +184,10 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_MERGER_GDS) $(TOP_STAMP
 	! grep -i -E 'warn|error' $(TOP_LOGS)/6_gds.log | grep -v -E 'GDS_ALLOW_EMPTY|DEF UNITS does not match'
 	mv $(TOP_BUILD)/6_final.new.gds $@
 
+# Picture of the final top, cells and routing, for runs/top_layout.png.
+top-picture: $(TOP_BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/scripts/top_picture.tcl > $(TOP_LOGS)/picture.log 2>&1 || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
+
 # Shift simulation of the final top with every instance's final netlist, all twenty chains at once.
 TOP_MERGER_NETLIST ?= build/rrm_merger/6_final.v
 
@@ -201,7 +205,7 @@ top-sources-check: $(TOP_BUILD)/3_pdn.odb
 	SOURCES_TOML=$(TOP_BUILD)/rrm_top_sources.toml openroad -no_init -no_splash -exit scripts/bump_sources.tcl > $(TOP_LOGS)/sources.log 2>&1 || { tail -20 $(TOP_LOGS)/sources.log; exit 1; }
 	cmp $(TOP_BUILD)/rrm_top_sources.toml signoff/rrm_top_sources.toml || { echo "signoff/rrm_top_sources.toml is stale: copy $(TOP_BUILD)/rrm_top_sources.toml"; exit 1; }
 
-.PHONY: top-stitch top-cts top-route top-eco top-final top-gds top-signoff top-sources-check top-scan-sim
+.PHONY: top-stitch top-cts top-route top-eco top-final top-gds top-signoff top-sources-check top-scan-sim top-picture
 top-signoff: $(TOP_BUILD)/6_final.gds top-sources-check
 	signoff run signoff/rrm_top.toml -j $(TOP_THREADS) --out build/signoff/rrm_top
 

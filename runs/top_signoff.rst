@@ -94,6 +94,10 @@ Lines, branches                99.6%, 98.7%
 Mutants, all and control       100%, 100%
 ============================== ==================
 
+The layout of this final top (``make top-picture``, cells and every routing layer, the eight
+instances shown as their abstracts) is ``top_layout.png``. The signal routing fills the spine and
+the channels; M7 carries the channel buses across the instance rows.
+
 After the run
 -------------
 
