@@ -96,7 +96,8 @@ Mutants, all and control       100%, 100%
 
 The layout of this final top (``make top-picture``, cells and every routing layer, the eight
 instances shown as their abstracts) is ``top_layout.png``. The signal routing fills the spine and
-the channels; M7 carries the channel buses across the instance rows.
+the 12 um channels between the instance columns, and the channel buses reach the south and
+north borders through them.
 
 After the run
 -------------
