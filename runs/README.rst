@@ -43,6 +43,11 @@ top-groute-6      rrm_top    959c6c6    glob. rte  -65.9      -0.2   -40.0    0 
 top-route-6       rrm_top    959c6c6    route      -98.3      -15.6  -78.4    0     0       47,534, route alone
 top-eco-6         rrm_top    959c6c6    ECO        -42.4 est.        +5.0 FF        2,244   stalled, not kept
 top-signoff-6     rrm_top    959c6c6    sign-off   -81.0      -4.8   -62.9    0     0       47,535, route alone
+top-eco-6b        rrm_top    959c6c6    ECO        -42.5 est.        +5.0 FF                stopped, not kept
+top-cts-7         rrm_top    959c6c6    clock tree -19.9             +11.3 FF       0       42,696
+top-groute-7      rrm_top    959c6c6    glob. rte  -12.0             -55.7    0             43,159
+top-route-7       rrm_top    959c6c6    route      -91.0             -46.3    0     0       43,159, route alone
+top-signoff-7     rrm_top    959c6c6    sign-off   -91.0      -6.1   -36.7    0     0       43,159, route alone
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build

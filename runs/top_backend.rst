@@ -419,6 +419,23 @@ Hold buffers                                5,615        1,080
 Cells after the tree                        47,129       42,696
 =========================================== ============ ============
 
+Global route (top-groute-7) had no overflow and, after its repair on placement parasitics::
+
+   route, global: ss setup -12.0 ps, hold -55.7 ps
+   route, global: ff setup 93.4 ps, hold -22.4 ps
+
+The detailed route (top-route-7, 8 threads) took 79 minutes and 21.1 GB at its peak, and ended
+clean (26,789, 7,099, 6,088, 311 and 6 violations, then 0; 0 router markers). With the ECO not
+converging (top-eco-6b below), the final stage took the route alone
+(``make top-final top-gds TOP_FINAL_FROM=route``)::
+
+   final: ss setup -91.0 ps, hold -46.3 ps
+   final: ff setup 79.4 ps, hold -5.5 ps
+
+The scan shift simulation passed on all twenty chains of its netlist, and its whole sign-off run
+is top-signoff-7 (runs/top_signoff.rst): port skew passes at 35.8 ps, hold at FF misses by 0.6 ps
+on 2 endpoints (17.7 ps on 15 in top-signoff-6), and setup is 10 ps worse at SS.
+
 ECO trial with locked cells on top-route-6
 ------------------------------------------
 
@@ -448,11 +465,12 @@ routing.
 Not done or not checked
 -----------------------
 
-- The top's ECO on the routed database has not converged (top-eco-6), so its final database is
-  the route alone, with the setup, hold and slew misses that the ECO was to repair.
+- No ECO on the routed top has converged (top-eco-6, top-eco-6b), so the final database is the
+  route alone, with the setup, hold and slew misses that the ECO was to repair. Slew repair on
+  global-route parasitics before detailed routing, with a second full global route rather than
+  an incremental one, would take most of the slew buffers out of the ECO; it was not tried.
 - The pins are moved onto the routing tracks by the route stage, not placed there by the
   floorplan.
-- The ungated registers of the top are clocked about 90 ps ahead of those behind clock gates
-  (port skew in top-signoff-6). The tree builds one subtree for both; a tree with separate gate
-  and register branches is the next change.
-- The ``VDD`` drop of 5.33% in the south border rows (top-signoff-6) has no fix yet.
+- The ``VDD`` drop of 5.33% in the south border rows (top-signoff-6 and -7) has no fix yet.
+- Two cells drive nets without loads (``clk_balance_3`` in top-signoff-6's build) and were not
+  removed.

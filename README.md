@@ -21,26 +21,27 @@ given.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition routed and extracted: setup +13.3 ps at SS, hold +9.6 ps at FF; top routed, without its ECO: setup -81.0 ps, hold -62.9 ps at SS; flat across the hierarchy: setup -118.1 ps, hold -95.7 ps at SS | merger-closure-4, top-signoff-6 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition routed and extracted: setup +13.3 ps at SS, hold +9.6 ps at FF; top routed, without its ECO: setup -91.0 ps, hold -36.7 ps at SS and -0.6 ps at FF; flat across the hierarchy: setup -91.9 ps, hold -66.7 ps at SS | merger-closure-5, top-signoff-7 |
 | Throughput | 1,000 beats per kilocycle per instance | 1,000 (partition workload), 1,000 (top workload, 8 instances) | bench, 959c6c6 |
 | Latency, last beat to decoder | at most 12 cycles | 10 (worst of N = 1, 2, 3, 4, 5, 512) | bench `+test=latency`, 959c6c6 |
 | Instance utilization | 54% | 53.7% placed, 55.8% after the clock tree, routing and ECO | merger-closure-5 |
 | Channels between instances | at most 12 um | 11.964 um | top-place-5 |
 | Die | 2:1 | 622.352 x 311.560 um (1.998) | top-place-5 |
 | Cells | about 169,000 placed (8 x 19,000 + 17,000) | 8 x 19,227 + 39,826 = 193,642 placed; after the trees and repair 8 x 22,224 + 47,129 | merger-place-5, top-place-6, merger-closure-4, top-cts-6 |
-| SLVT | at most 25% of cells | partition 5.0%, top 4.2%, total 4.8% (final netlists) | merger-closure-4, top-signoff-6 |
-| Static IR | 3% per rail at 1.25 x peak (0.3% partition, 2.1% top, at peak) | partition 0.21% at its peak workload (47.3 mW); top at sign-off VDD 5.33% (fails, in the south border rows), VDD_SW and VSS pass | merger-closure-4, top-signoff-6 |
-| Idle standard-cell power | at most 15% of full load | total 4.01% (5.27 of 131.46 mW); partition 6.15%; top alone 23.46% (5.03 of 21.45 mW) | own checks on merger-closure-4, top-signoff-6 |
+| SLVT | at most 25% of cells | partition 4.9%, top 4.7%, total 4.9% (final netlists) | merger-closure-5, top-signoff-7 |
+| Static IR | 3% per rail at 1.25 x peak (0.3% partition, 2.1% top, at peak) | partition 0.21% at its peak workload (47.3 mW); top at sign-off VDD 5.33% (fails, in the south border rows), VDD_SW and VSS pass | merger-signoff-7, top-signoff-7 |
+| Idle standard-cell power | at most 15% of full load | total 4.24% (5.58 of 131.68 mW); partition 6.13%; top alone 24.87% (5.34 of 21.47 mW) | own checks on merger-closure-5, top-signoff-7 |
 | Partition power, peak workload | (input to the top's IR) | 47.3 mW, 35.0 mW of it in the 8 SRAMs | merger-closure-4 |
-| Timing in every mode, both corners | closed | partition: setup and hold met in func and scan_shift at SS, TT and FF; top: setup missed in func and func_off at SS, hold missed in every mode at SS, TT and FF | merger-closure-4, top-signoff-6 |
+| Timing in every mode, both corners | closed | partition: setup and hold met in func and scan_shift at SS, TT and FF; top: setup missed in func and func_off at SS, hold missed in every mode at SS and TT and in func and func_off at FF | merger-closure-5, top-signoff-7 |
 
 ## Status
 
 The design is not signed off. Both levels have GDS and a whole `signoff run`, recorded in
-`runs/signoff.csv`: the partition SIGNOFF FAIL only on its stale record row (merger-signoff-5),
-the top SIGNOFF FAIL (top-signoff-6, `runs/top_signoff.rst`). The top routes clean
-(top-route-6), its ECO stalled in detailed routing, and its final database is the route alone,
-with the setup, hold and slew misses that the ECO was to repair.
+`runs/signoff.csv`: the partition SIGNOFF OPEN on one slew pin (merger-signoff-7), the top
+SIGNOFF FAIL only on a pending row that no longer fails (top-signoff-7, `runs/top_signoff.rst`),
+its other misses open. The top routes clean (top-route-7), but no ECO on its routed database
+has converged, so its final database is the route alone, with the setup, hold and slew misses
+that the ECO was to repair.
 
 Closed:
 
@@ -58,31 +59,27 @@ Closed:
   on one slew pin (323.3 ps against 320).
 - The top: rows only in the spine and borders, channel pins packed about the centre, four scan
   chains, a designed clock trunk with the top's registers balanced to the partition's insertion
-  delay (-0.8 ps at SS, -37.6 ps at FF across the hierarchy, top-cts-6), and a global route with
-  no overflow in which the channel request, grant and pop loops meet timing with 153 ps to spare
-  (top-groute-6, `runs/top_backend.rst`).
+  delay (-5.8 ps at SS, -39.6 ps at FF across the hierarchy, top-cts-7) on separate branches
+  for the clock gates and the ungated registers, scan chains ordered by clock subtree, and a
+  global route with no overflow (top-groute-7, `runs/top_backend.rst`).
 - Our own checks, each seen to fail on a bad input: the floorplan and scan checks of each level,
   the clamp check, the four-state simulation (20 passed), the scan shift simulations of both
   levels (the top's on its final netlist, all twenty chains), flat timing (now with the registers
   behind clock gates timed in scan shift), idle power and the SLVT share (`runs/own_checks.rst`).
-- The top's GDS, and its first whole sign-off run in func, func_off and scan_shift at SS, TT and
-  FF (top-signoff-6): 22 checks passed, DRC, LVS, gate-level simulation, equivalence, power,
-  grid and routing among them. Its structure and crossing failures were entries missing from
-  the configuration and pass now (`--only structure,crossings`).
+- The top's GDS and whole sign-off runs in func, func_off and scan_shift at SS, TT and FF
+  (top-signoff-6, top-signoff-7): 23 checks passed in the second, DRC, LVS, gate-level
+  simulation, equivalence, structure, crossings, clocks (port skew 35.8 ps after the tree's
+  gate and register branches), power, grid and routing among them.
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- The top misses in top-signoff-6: setup -74.8 ps (235 endpoints) and -81.0 ps at the outputs,
-  hold -59.9 ps at SS on the channel data inputs, 1,283 pins over the slew limit, port skew 90.2
-  ps against 50, and `VDD` drop 5.33% against 2.1% in the south border rows, where the channel
-  pin buffers are packed. Flat timing misses setup by 118.1 ps and hold by 95.7 ps at SS in
-  func, and func_off has 1,112 unconstrained scan inputs. The ECO on the routed database, which was to repair the timing and slew misses,
-  has not converged.
-- The top's ungated registers are clocked about 90 ps ahead of those behind clock gates (port
-  skew), which costs the input ports their hold budget and needs many hold buffers. The tree is
-  to balance the two groups and the scan chains to follow the subtrees.
-- The top alone draws 23.46% of its full load when idle (its clock tree and ungated registers
-  keep running); the design's total is 4.01%.
+- The top misses in top-signoff-7: setup -91.0 ps (273 endpoints) and -59.3 ps at the outputs,
+  hold -36.7 ps at SS on channel data inputs and -0.6 ps at FF, 1,280 pins over the slew limit,
+  and `VDD` drop 5.33% against 2.1% in the south border rows, where the channel pin buffers are
+  packed. Flat timing misses setup by 91.9 ps and hold by 66.7 ps at SS in func, and func_off
+  has 1,112 unconstrained scan inputs. No ECO on the routed database has converged.
+- The top alone draws 24.87% of its full load when idle (its clock tree and ungated registers
+  keep running); the design's total is 4.24%.
 - Mutant 31 of the partition (`store_count_next[0]` stuck at 0 in the ingress buffer's held
   count) survives. It cannot change `in_ready`: the mutated and the true count agree below 7,
   and the store never holds more than 6 entries after reset. A 1-induction run in Yosys showed
