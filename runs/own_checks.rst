@@ -201,6 +201,34 @@ SLVT share, ``make slvt-share``::
    total                  65675   148854    10798     4.8
    slvt_share: PASS
 
+On the seventh pass
+-------------------
+
+The same targets (``make -k own-checks``) on the route-only final of top-route-7
+(top-signoff-7) with the partition of merger-closure-5::
+
+   =================== ============ ============ ==============
+   Mode, corner        Setup (ps)   Hold (ps)    Unconstrained
+   =================== ============ ============ ==============
+   func SS             -91.9 (821)  -66.7 (105)  0
+   func FF             +81.3        -4.4 (11)    0
+   func_off SS         -91.0 (306)  -35.8 (8)    1,112
+   func_off FF         +89.4        -0.6 (2)     1,112
+   scan_shift SS       +3936.7      -66.7 (105)  0
+   scan_shift FF       +3966.9      -4.4 (11)    0
+   =================== ============ ============ ==============
+
+   POWER rrm_merger idle 0.8448 mW full 13.7758 mW ratio 6.13% idle leakage 0.0298 mW
+   POWER rrm_top idle 5.3409 mW full 21.4739 mW ratio 24.87% idle leakage 0.1528 mW
+   POWER total idle 5.579 mW full 131.680 mW ratio 4.24% (rrm_top + 8 x rrm_merger)
+
+   rrm_top           1    20413    20718     2028     4.7
+   rrm_merger        8     5693    15657     1103     4.9
+   total                  65957   145974    10852     4.9
+
+Every driver had parasitics or no load. Hold misses fewer endpoints than on top-signoff-6 (105
+against 132 at SS, 11 against 163 at FF); setup misses more (821 against 309 at SS).
+
 Not run or not checked
 ----------------------
 
