@@ -226,7 +226,7 @@ The same targets (``make -k own-checks``) on the route-only final of top-route-7
    rrm_merger        8     5693    15657     1103     4.9
    total                  65957   145974    10852     4.9
 
-Every driver had parasitics or no load. Hold misses fewer endpoints than on top-signoff-6 (105
+Every driver had parasitics except two without a load (``clk_tap_3/Y``, ``place18071/Y``). Hold misses fewer endpoints than on top-signoff-6 (105
 against 132 at SS, 11 against 163 at FF); setup misses more (821 against 309 at SS).
 
 Not run or not checked

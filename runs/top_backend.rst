@@ -472,5 +472,6 @@ Not done or not checked
 - The pins are moved onto the routing tracks by the route stage, not placed there by the
   floorplan.
 - The ``VDD`` drop of 5.33% in the south border rows (top-signoff-6 and -7) has no fix yet.
-- Two cells drive nets without loads (``clk_balance_3`` in top-signoff-6's build) and were not
-  removed.
+- Two cells drive nets without loads and were not removed: ``clk_balance_3`` and
+  ``place18071`` in top-signoff-6's build, ``clk_tap_3`` and ``place18071`` in top-signoff-7's.
+  Why column 3's tap has no load in the seventh pass was not looked into.
