@@ -213,9 +213,9 @@ instance absorbs ``BUF_DEPTH`` beats of a blocked release path before its ``in_r
 Slot allocation
 ---------------
 
-A slot is free, quiet, accumulating or draining. A request is accepted only while the instances are
-on, ``rst_n`` is released, the grant hold is off, and a free slot exists whose quiet time has run
-out. The grant names:
+A slot is free, quiet, accumulating or draining. A request is accepted only while the power state
+is ON (not in DRAIN), ``rst_n`` is released, the grant hold is off, and a free slot exists whose
+quiet time has run out. The grant names:
 
 1. a free slot of an instance with no accumulating or draining slot, the lowest such instance
    first, and within it local slot 0 first;
@@ -265,13 +265,17 @@ beats again. Slot ids freed by the reset are granted only after the grant hold i
 their reset values and the power state goes to OFF. An AXI reset with the instances on is an abort.
 It passes its own two-flop synchronizer on ``axi_aclk``, as ``rst_n`` does on ``clk``, and while the
 register domain is in reset ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
-``axi_rvalid`` are low. Isolation comes on at the edge where the register domain enters reset,
-the same edge that drops ``pwr_sw_req``, so it is on before the rail can fall.
+``axi_rvalid`` are low. The register domain enters reset at the second rising edge of
+``axi_aclk`` after ``axi_aresetn`` falls, and the power controller's flops take the reset at the
+third. At that edge ``iso_n`` and ``pwr_sw_req`` fall together, so isolation is on before the rail
+can fall.
 
 Abort. An acknowledge that falls while on, a power-down time-out and an AXI reset each take the
-instances down at once. Isolation is on from the first ``axi_aclk`` edge after the abort is
-seen, which for an acknowledge is two to three edges after the pin falls. In the core, every
-accumulating or draining slot is freed and counted in ``LOST_COUNT``, the crossbar and collection
+instances down at once. ``iso_n`` falls at the first ``axi_aclk`` edge after the abort is seen,
+which for an acknowledge is the third edge after the pin falls (two to three cycles later). The
+clamps are AND gates on ``iso_n`` with no register of their own, so they hold every instance
+output at 0 from that same edge. One ``clk`` cycle later, in the core, every accumulating or
+draining slot is freed and counted in ``LOST_COUNT``, the crossbar and collection
 buffers are emptied, and a decoder port that holds a codeword ends it with one word that has
 ``dec_last`` and ``dec_abort`` set, zero data, and the next word index. Beats that arrive while the
 instances are off are dropped and counted. Slot requests wait.
@@ -299,7 +303,7 @@ Merger instance ports
 ---------------------
 
 Every port is on the spine edge and meets a flop within 20 um. Every output is registered. The
-parameter ``BUF_DEPTH`` (default 8, range 4 to 12) sets the ingress and release buffer depths.
+parameter ``BUF_DEPTH`` (default 7, range 4 to 12) sets the ingress and release buffer depths.
 
 ============== === ===== ===========================================================
 Port           Dir Width Function
@@ -307,8 +311,8 @@ Port           Dir Width Function
 ``clk``        in  1     gated core clock from the top's root clock gate
 ``rst_n``      in  1     synchronous reset, active low
 ``cg_force``   in  1     holds the instance's clock gates open
-``scan_en``    in  1     scan shift enable, test enable of every clock gate
-``scan_mode``  in  1     test mode
+``scan_en``    in  1     scan shift enable, opens every clock gate
+``scan_mode``  in  1     test mode, opens every clock gate
 ``scan_in``    in  2     chain inputs
 ``scan_out``   out 2     chain outputs, not specified outside scan shift
 ``in_valid``   in  1     beat valid

@@ -32,8 +32,9 @@ Top units
 - ``rrm_ingress_xbar`` holds one ``rrm_rr_arbiter`` per instance, round-robin over the 16 channels.
   A channel requests the instance named by bits [3:1] of its head beat's slot id. All eight
   arbiters sit at the spine's centre, so the request, grant and pop loop of each channel closes in
-  one cycle over about 2 x 270 um of wire. Only the data after the grant is pipelined. It lands in a
-  crossbar output register at each instance's pins.
+  one cycle over about 2 x 270 um of wire. Only the data after the grant is pipelined. The granted
+  beat is registered beside its arbiter, the increment lookup and the drop decision work on that
+  register, and the beat then lands in a crossbar output register at each instance's pins.
 - ``rrm_slot_alloc`` keeps the state, threshold and completed-pass count of each of the 16 slots.
   It reads and updates the pass count in the same stage that sets ``first`` and ``final`` on a beat,
   so a beat right behind a pass-ending beat sees the new count.
@@ -166,14 +167,15 @@ of the codeword's first word, without contention:
 Edge Level     Register loaded
 ==== ========= =========================================================
 0    top       channel skid register takes the last beat of the final pass
-1    top       crossbar output register, with the increment lookup and ``final``
-2    instance  ingress FIFO entry
-3    instance  final beat issues, with the drain's read command for word 0
-4    instance  SRAM read
-5    instance  drain capture register, bypass applied
-6    instance  release buffer head, ``rel_*`` driven from it
-7    top       collection buffer after the clamps
-8    top       decoder port register, ``dec_valid`` high
+1    top       granted beat register beside the instance's arbiter
+2    top       crossbar output register, with the increment lookup and ``final``
+3    instance  ingress FIFO entry
+4    instance  final beat issues, with the drain's read command for word 0
+5    instance  SRAM read
+6    instance  drain capture register, bypass applied
+7    instance  release buffer head, ``rel_*`` driven from it
+8    top       collection buffer after the clamps
+9    top       decoder port register, ``dec_valid`` high
 ==== ========= =========================================================
 
 The count depends on ``N`` through pair 0, which word 0 needs in the drain's first read cycle:
@@ -181,18 +183,18 @@ The count depends on ``N`` through pair 0, which word 0 needs in the drain's fir
 ==================================== ========== ======================================================
 Case                                 Cycles     Reason
 ==================================== ========== ======================================================
-``N`` of 2 or 3 modulo 4             8          pair 0 is free
-``N`` of 1 modulo 4, 5 or more       at most 9  the final beat's own read holds pair 0 for a cycle
-``N`` of 0 modulo 4                  at most 9  the write-back of beat ``N-4`` meets the drain's
+``N`` of 2 or 3 modulo 4             9          pair 0 is free
+``N`` of 1 modulo 4, 5 or more       at most 10 the final beat's own read holds pair 0 for a cycle
+``N`` of 0 modulo 4                  at most 10 the write-back of beat ``N-4`` meets the drain's
                                                 first read on pair 0 (the read goes first and the
-                                                write is posted, so 8 is expected)
-``N`` = 1                            at most 10 pair 0 is held by the final beat, and the only word
+                                                write is posted, so 9 is expected)
+``N`` = 1                            at most 11 pair 0 is held by the final beat, and the only word
                                                 then waits for the final beat's own sum
 ==================================== ========== ======================================================
 
-The limit is 12. The two spare cycles are kept for one extra register stage that the spine's wire
-lengths may need, either in the crossbar data path or in the release path, not both. With it the worst
-case is 11.
+The limit is 12. The granted beat register is the one extra stage that the spine's wire lengths
+needed, and it is counted above, so the worst case is 11 and the release path takes no further
+stage.
 
 Throughput
 ----------
@@ -412,15 +414,17 @@ returns to ``OFF`` and the acknowledge time-out bit is set.
 Power-down, after ``PWR_CTRL.on`` is written to 0 in ``ON``:
 
 1. No new slot is granted, and the controller waits for all slots to be freed (``DRAIN``).
-2. Isolation is asserted, then the instances are reset and their gates closed, and the request is
-   dropped (``WAIT_LOW``).
+2. Isolation is asserted and the request is dropped at the same ``axi_aclk`` edge, the one that
+   enters ``WAIT_LOW``. The instances' reset and their root gate enables are registered again on
+   ``clk``, so the instances are reset and their gates closed one ``clk`` cycle later.
 3. The controller waits for the acknowledge to fall and enters ``OFF``.
 
 Abort. An acknowledge that falls while on, a power-down that runs past ``PWR_DOWN_TIMEOUT`` and an
-AXI reset each take the instances down without waiting. Isolation is asserted on the first
-``axi_aclk`` edge, before the rail can fall. The core then frees each accumulating or draining slot
-and counts it in ``LOST_COUNT``, empties the crossbar output and collection buffers, and ends a
-codeword that holds a decoder port with one word marked by ``dec_last`` and ``dec_abort``. The
+AXI reset each take the instances down without waiting. Isolation is asserted at the first
+``axi_aclk`` edge after the abort is seen, before the rail can fall. One ``clk`` cycle later the
+core frees each accumulating or draining slot and counts it in ``LOST_COUNT``, empties the crossbar
+output and collection buffers, and ends a codeword that holds a decoder port with one word marked
+by ``dec_last`` and ``dec_abort``. The
 controller drops the request and passes through ``WAIT_LOW`` to ``OFF``. An AXI reset goes to
 ``OFF`` directly. Beats that arrive while the instances are off are dropped and counted, and slot
 requests wait.
@@ -430,15 +434,16 @@ Scan
 
 Full scan with synchronous resets only, since no ASAP7 scan flop has an asynchronous reset. The flops
 of the two reset synchronizers and the clock gate latches are the only cells outside the chains.
-The acknowledge synchronizer is on a chain, though never as a chain's last flop. Each
+The acknowledge synchronizer is on a chain. Its first stage never ends a chain, and neither does
+any flop whose data comes straight from an input port or from a flop of the other clock. Each
 chain stays within one supply and one clock.
 
 ================ ====== ======================= ==========================================
 Level            Chains Ports                   Clock
 ================ ====== ======================= ==========================================
 ``u_merger_i``   2      ``scan_in[2i+1:2i]``    ``clk`` (gated by the instance's root gate)
-top              3      ``scan_in[18:16]``      ``clk``
-top              1      ``scan_in[19]``         ``axi_aclk``
+top              1      ``scan_in[16]``         ``axi_aclk``
+top              3      ``scan_in[19:17]``      ``clk``
 ================ ====== ======================= ==========================================
 
 ``scan_out`` is numbered as ``scan_in``. The top's ``clk`` flops are shared over three chains of
@@ -451,9 +456,10 @@ and stitched by our own database script, because ``scan_replace`` fails on ASAP7
 
 In scan mode:
 
-- all clock gates are open. Each ``rrm_clock_gate`` has its test enable on ``scan_en``, and the
-  instances' root gates are also held open for the whole of ``scan_mode``, because the power state
-  that normally closes them is itself on a chain.
+- all clock gates are open. Every ``rrm_clock_gate`` in the top, the instances' root gates
+  included, has its test enable on ``scan_mode``, so the gates stay open through capture as well
+  as shift. The root gates need this because the power state that normally closes them is itself
+  on a chain. Inside the instances the test enable is ``scan_mode`` or ``scan_en``.
 - isolation is forced off, so the instance chains reach their ports.
 - ``pwr_sw_req`` is forced high by an always-on gate after its register, so shifting never moves the
   package switch. Scan test starts with ``pwr_sw_ack`` high.
@@ -524,8 +530,11 @@ partition). A chain of ``BUFx4`` behind each balance buffer brings the top's reg
 arrival, so top and instance registers form one skew group, and the port budgets count from their
 mean. ``axi_aclk`` has a tree of its own from its west pin, with a chain that brings it to the core
 clock's mean arrival. The flow reports arrivals across the hierarchy in ``clock_hierarchy.rpt``. The top's own register groups
-(channel skid, crossbar output, collection and decoder buffers) have activity clock gates too, since
-idle power counts the top. ``cg_force`` (``CTRL[0]``) holds all gates open.
+(channel skid, crossbar output, collection and decoder buffers) have clock gates too, since idle
+power counts the top. Each of their entries has its own gate, which opens only when the entry is
+loaded. ``cg_force`` (``CTRL[0]``) holds the instances' root gates open while their clocks are on,
+and every gate inside the instances, but it does not reach the top's entry gates, because an entry
+clocked without a load would lose what it holds.
 
 Power grid and IR drop
 ----------------------
@@ -664,8 +673,8 @@ idle power                standard-cell power with instances on and  own script,
 SLVT                      at most 25% of cells, per level and total  own script
 ========================= ========================================== ==========================
 
-No run has been made yet. Cell counts, utilization and the outline in this plan are first-cut
-figures from our own counts.
+Every flow run that decided something is listed, with its slack, cells and utilization, in the
+run table (Runs). A figure in this plan that comes from a run names that run.
 
 The pipeline reads and writes slot state out of the order of arrival, so its ordering rules are
 model-checked in Murphi before its RTL is written. One model covers the slot and pass messages, the

@@ -8,7 +8,7 @@ module rrm_reset_sync (
   reg stage_1;
   reg stage_2;
 
-  // Both stages stay out of the scan chains and carry no reset of their own.
+  // No reset of their own. Used for a reset, both stages stay out of the scan chains.
   always @(posedge clk) begin
     stage_1 <= raw_n;
     stage_2 <= stage_1;

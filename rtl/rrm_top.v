@@ -77,7 +77,7 @@ module rrm_top (
     .rst_n (axi_rst_n)
   );
 
-  // Ports close as soon as the raw reset falls, ahead of the synchronizer.
+  // Ports close with the synchronized reset, two edges after the raw reset falls.
   assign core_open = core_rst_n;
   assign axi_open  = axi_rst_n;
 
@@ -413,7 +413,11 @@ module rrm_top (
 
       // GATE FORCE
       // cg_force reaches the clock gates at the root of the instance's tree, about 360 ps ahead of
-      // its registers, so it is taken into the core domain at each instance first.
+      // its registers, so it is taken into the core domain at each instance first. The eight
+      // registers are equal, and synthesis merged them into one that drove all eight instances
+      // over up to 300 um (run top-cts-8, -79.3 ps at u_merger_7/cg_force): keep keeps one
+      // register for each instance, placed beside it.
+      (* keep *)
       always @(posedge clk) begin
         if (!core_rst_n) begin
           inst_cg_force[inst] <= 1'b0;

@@ -5,7 +5,11 @@ read_top_sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
-set_routing_layers -signal M2-M7 -clock M4-M7
+# The global router takes M8 with no capacity, so that M7 stays open over the instances, as in
+# the global route stage. Detailed routing keeps M2 to M7.
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
 
 # Each net's pins, their places and their cells' footprints, to find the wires that repair
 # invalidates. A resized cell has other pin shapes; a threshold swap keeps the layout of its pins,
@@ -111,6 +115,7 @@ proc eco_detailed_route {} {
   set log $build/logs/6_2_eco.log
   set seen {}
   for {set attempt 1} {1} {incr attempt} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
     if {![catch {detailed_route -output_drc $reports/6_2_eco_drc.rpt -droute_end_iter 20 -verbose 1} err]} {
       return
     }
@@ -136,6 +141,7 @@ proc eco_detailed_route {} {
     if {![llength $nets]} {
       error "eco: DRT-1231 without a new pin in $log"
     }
+    set_routing_layers -signal M2-M8 -clock M4-M7
     global_route -start_incremental
     foreach net $nets {
       puts "eco: attempt $attempt, wires of [$net getName] destroyed (a pin without access)"
