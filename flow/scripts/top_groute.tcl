@@ -73,14 +73,17 @@ buffer_scan_enable repair_design
 legalize
 
 # ROUTING LAYERS
-# Signals route on M2 to M7, clocks from M4. M8 and M9 carry only power. With M7 as the top of
-# its range, the global router closes M7 over the mergers, whose abstract blocks M1 to M6, and
-# sends nets across an instance row down the channels (853 in the seventh pass, run top-corr-7).
-# Taking M8 into the range with no capacity opens M7 there, but on this placement its first route
-# had not removed its overflow after 30 iterations and 54 minutes, and started 30 more (run
-# top-groute-8a, stopped). Until that is solved the range stays at M7.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Signals route on M2 to M7, clocks from M4. M8 and M9 carry only power. The global router closes
+# the top layer of its range over a block, so with M7 on top, M7 over the mergers (whose abstract
+# blocks M1 to M6) has no capacity. The row crossings then go down the 12 um channels (853 nets in
+# run top-corr-7), and with each edge input's buffer above its pin, the crossing nets found no
+# channel and the route kept 24,991 overflows (top-groute-8). M8 is therefore in the global router's
+# range with no capacity, which opens M7 over the instances and puts nothing on M8: on the stitched
+# database the first route then left 29 overflows after five iterations (run top-grdiag-9c) against
+# 106,459 with M7 on top. Detailed routing keeps M2 to M7.
+set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
 
 # GLOBAL ROUTE
 # Congestion is allowed here so that its report and picture are written. The stage still fails
