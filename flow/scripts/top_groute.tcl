@@ -82,7 +82,10 @@ legalize
 # database the first route then left 29 overflows after five iterations (run top-grdiag-9c) against
 # 106,459 with M7 on top. Detailed routing keeps M2 to M7.
 set_routing_layers -signal M2-M8 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# With 0.25 the route of the stitched database kept 21 overflows after 30 iterations and 38
+# minutes, each of one track in a GCell of 16 to 22 at the spine's centre, where the arbiters
+# stand (run top-grdiag-9e). 0.2 gives each of them one or two tracks more.
+set_global_routing_layer_adjustment M2-M7 0.2
 set_global_routing_layer_adjustment M8 1.0
 
 # GLOBAL ROUTE
@@ -92,8 +95,9 @@ set_global_routing_layer_adjustment M8 1.0
 # the port nets that cross an instance row went down the 12 um channels on M2 and M3 (dec_data[50]
 # 118 um of M3 and a staircase of M2 and M3 in the spine, 319 ps of wire), not over the instances
 # on M7. On the tree of top-cts-6 the worst setup slack was -145.3 ps with it and -414.1 ps
-# without.
-tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion \
+# without. This first route only gives repair its parasitics, so five congestion iterations
+# serve: 30 took 38 minutes on the stitched database.
+tee -variable route_log [list global_route -congestion_iterations 5 -allow_congestion \
   -resistance_aware -critical_nets_percentage 10 \
   -congestion_report_file $reports/6_groute_congestion.rpt -verbose]
 check_placement -verbose
