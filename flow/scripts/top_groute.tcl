@@ -33,13 +33,20 @@ puts "route: $moved edge port buffers moved to their pins"
 # Every port that switches needs a buffer of its own. An edge input's buffer stands at the
 # spine's edge above its pin, so that the package's driver takes the wire across the instance row
 # and no strong cell draws current in the border. An input that repair left bare gets one there.
+# Hold repair at the clock tree put its buffers at the driver, the pin, so a chain of them stood
+# in the border. With only the first moved, each chain crossed the instance row three times and
+# the first route kept 5,363 overflows over the south row (run top-groute-9a). The whole chain
+# now goes to the spine's edge.
 set instance_edges {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend instance_edges [[$inst getBBox] yMin] [[$inst getBBox] yMax] }
 }
-set spine_low [expr {[tcl::mathfunc::min {*}[lmap {low high} $instance_edges {set high}]] + [ord::microns_to_dbu 2]}]
-set spine_high [expr {[tcl::mathfunc::max {*}[lmap {low high} $instance_edges {set low}]] - [ord::microns_to_dbu 2] - $row_height}]
+set south_top [tcl::mathfunc::min {*}[lmap {low high} $instance_edges {set high}]]
+set north_bottom [tcl::mathfunc::max {*}[lmap {low high} $instance_edges {set low}]]
+set spine_low [expr {$south_top + [ord::microns_to_dbu 2]}]
+set spine_high [expr {$north_bottom - [ord::microns_to_dbu 2] - $row_height}]
 set spine_moved 0
+set chain_moved 0
 set added 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^(ch_|slot_|dec_)} [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
@@ -48,19 +55,33 @@ foreach bterm [$block getBTerms] {
   set south [expr {[$pin yMin] < ([$core yMin] + [$core yMax]) / 2}]
   set y [expr {$south ? $spine_low : $spine_high}]
   set net [$bterm getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 0} continue
-  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set buffer [[lindex $loads 0] getInst]
-    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
-    incr spine_moved
-  } else {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+  if {[llength [$net getITerms]] == 0} continue
+
+  # The chain of single-load buffers behind the pin
+  set chain {}
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set load [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$load getMaster] getName]]} break
+    lappend chain $load
+    set net [[$load findITerm Y] getNet]
+  }
+  if {$chain eq {}} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name port_buffer
     incr added
+    continue
+  }
+  foreach buffer $chain {
+    lassign [$buffer getLocation] bx by
+    set in_border [expr {$south ? $by < $south_top : $by > $north_bottom}]
+    if {$buffer ne [lindex $chain 0] && !$in_border} continue
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+    if {$buffer eq [lindex $chain 0]} { incr spine_moved } else { incr chain_moved }
   }
 }
-puts "route: $spine_moved edge input buffers moved to the spine, $added added there"
+puts "route: $spine_moved edge input buffers and $chain_moved buffers behind them moved to the spine, $added added there"
 legalize
 
 # SLEW
