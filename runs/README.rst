@@ -56,6 +56,16 @@ top-place-8       rrm_top    959c6c6    placement  +0.5       0      +45.5      
 top-cts-8         rrm_top    959c6c6    clock tree -79.3             -3.1 FF        0       4,759 hold buffers
 top-groute-8a     rrm_top    959c6c6    glob. rte                             >0            M8 at no capacity, stopped
 top-groute-8      rrm_top    959c6c6    glob. rte  -4536.6           -220.0   24991         first route, stopped
+merger-signoff-9  rrm_merger efe66a6*   sign-off   +6.2       0      +3.2 FF  0     0       22,505, 55.8%, PASS, rebuilt
+merger-closure-8  rrm_merger efe66a6*   sign-off   -1.5       0      +12.7 FF 0     0       hold margin 25, 5 slew pins, not kept
+top-synth-9       rrm_top    e86c374    synthesis                                           32,160 + 8 partitions
+top-place-9       rrm_top    e86c374    placement  -64.7      -430.5 +43.6                  42,009
+top-grdiag-9a     rrm_top    e86c374    glob. rte                             106k          M2-M7, placed views, 5 iter.
+top-grdiag-9c     rrm_top    e86c374    glob. rte                             29            M2-M8, placed views, 5 iter.
+top-grdiag-9e     rrm_top    e86c374    glob. rte                             21            M2-M8, placed views, 30 iter.
+merger-closure-9  rrm_merger efe66a6*   sign-off   +5.1       0      +12.3 FF 0     0       record fails (area), next pass
+top-cts-9         rrm_top    e86c374    clock tree -152.6            +5.0 FF        0       4,534 hold buffers
+top-groute-9a     rrm_top    e86c374    glob. rte                             5363          first route, stopped
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build
@@ -93,3 +103,5 @@ Records:
 - ``top_correlation.rst``: the seventh pass's global route against its extraction, and the
   channel detours (top-corr-7).
 - ``top_pass8.rst``: the eighth pass of the top, its fixes by class and how far it ran.
+- ``top_pass9.rst``: the ninth pass: both levels rebuilt, the partition's hold trials, the
+  global route diagnosis and the top's stages.
