@@ -109,6 +109,46 @@ foreach {clamp iterm} $clamp_pins {
   set y [expr {$north ? [$box yMax] + $halo : [$box yMin] - $halo - [[$clamp getMaster] getHeight]}]
   $clamp setLocation [expr {$x - [[$clamp getMaster] getWidth] / 2}] $y
 }
+
+# ISOLATION REGISTER
+# The register behind iso_n and inst_on drives the clamps along both spine edges and the release
+# arbiter's take and clear logic at the spine's centre, which it must reach within one core clock
+# from an axi_aclk edge. The placer left it beside the power controller at the west end, 220 um
+# from the arbiter, and 121 clock gate enables missed by up to 152.6 ps behind it (top-cts-9).
+# The register and the buffers and inverters that synthesis put behind it move to the centre of
+# the logic that they drive.
+set isolation [lmap inst [$block getInsts] {expr {[string match {u_power_ctrl.iso_n_q*} [$inst getName]] ? $inst : [continue]}}]
+if {[llength $isolation] != 1} {
+  error "placement: [llength $isolation] isolation registers found, expected one"
+}
+set tree $isolation
+set loads {}
+for {set index 0} {$index < [llength $tree]} {incr index} {
+  foreach iterm [[lindex $tree $index] getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      if {[regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} {
+        lappend tree [$load getInst]
+      } else {
+        lappend loads $load
+      }
+    }
+  }
+}
+set sum_x 0
+set sum_y 0
+foreach load $loads {
+  lassign [$load getAvgXY] found x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set x [expr {$sum_x / [llength $loads]}]
+set y [expr {$sum_y / [llength $loads]}]
+foreach inst $tree {
+  $inst setLocation $x $y
+}
+puts "placement: isolation register and [expr {[llength $tree] - 1}] cells behind it moved to ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um, the centre of their [llength $loads] loads"
 legalize
 
 # REPAIR
