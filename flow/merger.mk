@@ -185,8 +185,10 @@ $(MERGER_BUILD)/6_final.odb: $(MERGER_BUILD)/5_4_eco.odb $(MERGER_STAMPS)/final
 
 # KLayout reads the LEF paths of the .lyt relative to the DEF's folder, so the layer file is
 # written beside the DEF. Streamed from elsewhere, the GDS would lose its vias with a warning.
+# The GDS also depends on the database: the DEF's rule has no recipe, and make did not see the
+# DEF that a new final stage wrote, so the GDS stayed stale (merger-run-10a).
 merger-gds: $(MERGER_BUILD)/6_final.gds
-$(MERGER_BUILD)/6_final.gds: $(MERGER_BUILD)/6_final.def $(MERGER_STAMPS)/gds
+$(MERGER_BUILD)/6_final.gds: $(MERGER_BUILD)/6_final.odb $(MERGER_BUILD)/6_final.def $(MERGER_STAMPS)/gds
 	@mkdir -p $(MERGER_LOGS)
 	rm -f $@
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(MERGER_LAYOUT) \

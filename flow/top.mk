@@ -169,7 +169,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_FINAL_SOURCE) $(TOP_STAMPS)/final
 TOP_LAYOUT = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 TOP_MERGER_GDS = build/rrm_merger/6_final.gds
 top-gds: $(TOP_BUILD)/6_final.gds
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_MERGER_GDS) $(TOP_STAMPS)/gds
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_MERGER_GDS) $(TOP_STAMPS)/gds
 	rm -f $@
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_LAYOUT) \
 	  --output $(TOP_BUILD)/6_final.lyt --reference-dir $(TOP_BUILD) \

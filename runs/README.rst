@@ -66,6 +66,8 @@ top-grdiag-9e     rrm_top    e86c374    glob. rte                             21
 merger-closure-9  rrm_merger efe66a6*   sign-off   +5.1       0      +12.3 FF 0     0       record fails (area), next pass
 top-cts-9         rrm_top    e86c374    clock tree -152.6            +5.0 FF        0       4,534 hold buffers
 top-groute-9a     rrm_top    e86c374    glob. rte                             5363          first route, stopped
+merger-run-10a    rrm_merger efe66a6*   sign-off   +5.1       0      +12.3 FF 0     fail    stale GDS, DRC and LVS fail
+merger-signoff-10 rrm_merger efe66a6*   sign-off   +5.1       0      +12.3 FF 0     0       57.0%, PASS
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build

@@ -41,10 +41,20 @@ area (3,008 um2, now 3,185.5) and wire length (191,690 um, now 196,020)::
             setup_slack_ns=0.005076 hold_slack_ns=0.012283 ...
    SIGNOFF FAIL rrm_merger (not signed off): 27 passed; failed: record
 
-The top of this pass had already been built on the views of merger-signoff-9, and a new
-partition reruns the top from its clock tree, so the ninth pass keeps merger-signoff-9. The ECO
-of merger-closure-9 is committed for the next pass, whose partition run must be recorded
-(``--record``) with its new area.
+The top of the ninth pass had already been built on the views of merger-signoff-9, and a new
+partition reruns the top from its clock tree, so the ninth pass keeps merger-signoff-9 and the
+tenth takes merger-closure-9's ECO. Its first whole run in the project's checkout
+(merger-run-10a) failed on DRC and LVS because the GDS was that of merger-signoff-9: the
+DEF's make rule has no recipe, so make did not see the new DEF and kept the old GDS. The GDS
+rules of both levels now also depend on the database. With the GDS streamed again, the whole
+run passes and its figures are recorded::
+
+   figures: ... cell_area_um2=3185.5 wire_length_um=1.9602e+05 power_mw=47.533 period_ns=1
+            setup_slack_ns=0.005076 hold_slack_ns=0.012283 timed_endpoints=14398 ...
+   SIGNOFF PASS rrm_merger: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The static drop is unchanged at 0.18% on `VDD` and 0.21% on `VSS`, and the ECO takes the
+partition from 53.7% utilization at placement to 57.0%.
 
 Top: one force register for each instance
 -----------------------------------------

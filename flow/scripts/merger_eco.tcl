@@ -165,12 +165,17 @@ tee -quiet -variable slews {report_check_types -max_slew -scenes ss -violators -
 puts "eco: [regexp -all -line {\(VIOLATED\)$} $slews] pins left over 288 ps at SS after repair"
 
 # REPAIR
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Setup is repaired with 10 ps to spare, which the hold buffers below may spend.
+repair_timing -setup -setup_margin 10 -repair_tns 100
 
-# Hold is repaired with 15 ps to spare. Flat timing at the top reads hold inside the block 4 to
-# 6 ps worse than the block alone, and the clock nets that the sink buffers change are routed
-# again, with up to 12 fF more or less wire from one route to the next.
-repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 40
+# Hold is repaired with 25 ps to spare, keeping 10 ps of setup. Flat timing at the top reads hold
+# inside the block 4 to 6 ps worse than the block alone, and the clock nets that the sink buffers
+# change are routed again, with up to 12 fF more or less wire from one route to the next: with a
+# margin of 15 ps the partition signed off at +3.2 ps at FF (merger-signoff-9). The hold buffers
+# load their drivers, so slew is repaired once more (merger-closure-8 left five pins up to
+# 328.5 ps).
+repair_timing -hold -hold_margin 25 -setup_margin 10 -max_buffer_percent 40
+repair_design -slew_margin 20
 
 # Cells that the ECO neither added nor resized are locked while the new ones are legalised, so
 # that no other clock net moves and has to be routed again.

@@ -21,17 +21,17 @@ from `make function`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 1.0 GHz in func and scan_shift at SS, TT, FF | setup +6.2 ps at SS, hold +3.2 ps at FF; SIGNOFF PASS | merger-signoff-8 |
+| Core clock, partition | 1.0 GHz in func and scan_shift at SS, TT, FF | setup +5.1 ps at SS, hold +12.3 ps at FF; SIGNOFF PASS | merger-signoff-10 |
 | Core clock, top | 1.0 GHz in func, func_off, scan_shift at SS, TT, FF | setup -91.0 ps at SS, hold -36.7 ps at SS and -0.6 ps at FF; SIGNOFF FAIL | top-signoff-7 |
 | Flat timing across the hierarchy | met at SS and FF in every mode | setup -91.9 ps, hold -66.7 ps at SS in func; func_off 0 unconstrained, 45,776 endpoints held by case analysis | own checks on top-signoff-7 |
 | Throughput | 1,000 beats per kilocycle per instance | 1,000 (partition workload), 1,000 (top workload, 8 instances) | bench, 959c6c6 |
 | Latency, last beat to decoder | at most 12 cycles | 10 (worst of N = 1, 2, 3, 4, 5, 512) | bench `+test=latency`, 959c6c6 |
-| Instance utilization | 54% | 53.7% placed, 55.8% after the clock tree, routing and ECO | merger-closure-6 |
-| Outline | top at most 195,000 um2, partition at most 15,900 um2, 2:1, channels at most 12 um | 622.352 x 311.560 um = 193,900 um2 (1.998), channels 11.964 um; partition 141.588 x 111.780 um = 15,826.7 um2 | top-place-5, merger-signoff-8 |
+| Instance utilization | 54% | 53.7% placed, 57.0% after the clock tree, routing and ECO (the ECO's hold buffers for 25 ps of margin) | merger-place-5, merger-signoff-10 |
+| Outline | top at most 195,000 um2, partition at most 15,900 um2, 2:1, channels at most 12 um | 622.352 x 311.560 um = 193,900 um2 (1.998), channels 11.964 um; partition 141.588 x 111.780 um = 15,826.7 um2 | top-place-5, merger-signoff-10 |
 | Cells | about 169,000 placed (8 x 19,000 + 17,000) | 8 x 19,227 + 39,826 = 193,642 placed; the top's own derived size is 39,800 (`doc/plan.rst`) | merger-place-5, top-place-6 |
 | SLVT | at most 25% of cells | partition 4.9%, top 4.7%, total 4.9% (final netlists) | merger-closure-5, top-signoff-7 |
 | Idle standard-cell power | at most 15% of full load | total 4.24% (5.58 of 131.68 mW); partition 6.13%; top alone 24.87% | own checks on merger-closure-5, top-signoff-7 |
-| Partition power, peak workload | (input to the top's IR) | 47.3 mW, 35.0 mW of it in the 8 SRAMs | merger-signoff-8 |
+| Partition power, peak workload | (input to the top's IR) | 47.5 mW, 35.0 mW of it in the 8 SRAMs | merger-signoff-10 |
 
 Static IR drop per rail, from the sign-off runs' analysis at the peak workload. The requirement
 is 3% at 1.25 times peak, and the budget splits it into 0.3% for the partition and 2.1% for the
@@ -41,17 +41,27 @@ drop times 1.25.
 | Rail | Partition at peak | Top at peak | Total at peak | Total at 1.25 x peak | Limit | Run |
 |---|---|---|---|---|---|---|
 | `VDD` | (not on the partition) | 5.33% | 5.33% | 6.67% | 3% | top-signoff-7 |
-| `VDD_SW` | 0.18% | 1.81% | 1.99% | 2.49% | 3% | merger-signoff-8, top-signoff-7 |
-| `VSS` | 0.21% | 1.61% | 1.82% | 2.27% | 3% | merger-signoff-8, top-signoff-7 |
+| `VDD_SW` | 0.18% | 1.81% | 1.99% | 2.49% | 3% | merger-signoff-10, top-signoff-7 |
+| `VSS` | 0.21% | 1.61% | 1.82% | 2.27% | 3% | merger-signoff-10, top-signoff-7 |
 
 ## Status
 
-The partition is signed off: merger-signoff-8 gives SIGNOFF PASS in func and scan_shift at SS,
-TT and FF with an empty pending list (commit cda6e24). The top is not: its last whole run
-(top-signoff-7) gives SIGNOFF FAIL with setup, hold, slew and `VDD` drop open. The eighth pass
-carries a fix for each cause through its clock tree (top-cts-8), but its global route came out
-congested (top-groute-8: 24,991 overflows, -4,536.6 ps estimated) and was stopped, with the cause
-not yet found (`runs/top_pass8.rst`). The seventh pass stays the top's last complete result.
+The partition is signed off. The ninth pass rebuilt it from an empty build folder and repeated
+merger-signoff-8 exactly (merger-signoff-9: setup +6.2 ps at SS, hold +3.2 ps at FF, SIGNOFF
+PASS). Its ECO now repairs hold with 25 ps to spare, since flat timing reads hold inside an
+instance 4 to 6 ps worse than the partition alone (merger-closure-9: hold +12.3 ps at FF, setup
++5.1 ps; whole run merger-signoff-10, below).
+
+The top is not signed off. Its last whole run is still top-signoff-7 (SIGNOFF FAIL with setup,
+hold, slew and `VDD` drop open), and its seventh-pass databases were not kept. The ninth pass
+found the cause of the eighth pass's congestion: with M7 the top of its range, the global router
+gave M7 no capacity over the instances, and the nets from the edge pins to their buffers at the
+spine's edge found no channel; hold repair had also left the input buffer chains at the pins, so
+each crossed an instance row three times. With M8 in the router's range at no capacity and the
+chains moved to the spine, the first route left 233 overflows after five iterations, against
+24,991 in top-groute-8 (`runs/top_pass9.rst`). The ninth pass's clock tree ends at -152.6 ps on
+clock gate enables behind the isolation register (top-cts-9), so its detailed route was not
+started; the tenth pass places that register at the centre of its logic.
 
 Closed:
 
@@ -59,11 +69,12 @@ Closed:
   (`doc/design_review.rst`), the power sequence (`doc/power_sequence.rst`), the UPF, and the
   integration notes (`doc/integration.rst`).
 - Murphi models of the slot protocol and the read-add-write pipeline (`make model`).
-- RTL of both levels, frozen at 959c6c6, the reference model and self-checking benches; the lock,
+- RTL of both levels, frozen at 959c6c6 with one later keep (e86c374), the reference model and self-checking benches; the lock,
   design, bench, coverage and mutant checks pass in CI at both levels. Mutant 31 of the partition
   survives the bench and `make mutant-proof` shows that it cannot be seen (below).
-- The partition: SIGNOFF PASS (merger-signoff-8). Its ECO now repairs slew to 288 ps, 10% under
-  the limit, which took the last pin (323.3 ps) to 278.6 ps.
+- The partition: SIGNOFF PASS (merger-signoff-10). Its ECO repairs slew to 288 ps, 10% under
+  the limit, repairs setup with 10 ps and hold with 25 ps to spare, and repairs slew once more
+  after the hold buffers.
 - Our own checks, each seen to fail on a bad input: floorplan and scan checks of each level, the
   clamp check on the final netlist and its placement, the four-state simulation on the RTL and on
   the final netlists, the scan shift simulations of both levels, flat timing (endpoints held by
@@ -107,6 +118,11 @@ outside scan mode, and the root clock gate enables registered beside the gates. 
 `make function` passed at both levels (lock, design, bench, coverage at 90% of lines and branches,
 mutants), and so did the four-state simulation. A later RTL change needs a reason from a report,
 a review or a failing test, named in its commit.
+
+One change came after the freeze, in e86c374: a keep on the instances' `cg_force` registers in
+`rrm_top`, which synthesis had merged into one register for all eight (run top-cts-8, -79.3 ps at
+`u_merger_7/cg_force`). It changes no function, latency or protocol; `make function` and the
+four-state simulation pass on it. Two RTL comments were corrected in the same commit.
 
 ## Using the repository
 
