@@ -293,12 +293,10 @@ Points to note in these views:
 Known limitations and open items
 --------------------------------
 
-The block is not signed off. The top's last whole run, ``top-signoff-7``, ended SIGNOFF FAIL only
-on a pending row for port skew that no longer failed, and OPEN on IR, slack, electrical and
-levels. The row was removed, and no verdict with the current pending list exists yet. The
-partition's last run, ``merger-signoff-7``, is SIGNOFF OPEN. No ECO on the top's routed database
-has converged (``top-eco-6`` ended with 2,244 markers, ``top-eco-6b`` was stopped), so its final
-database is the route alone.
+The partition is signed off (``merger-signoff-10``). The top is not: its last whole run,
+``top-signoff-7``, is SIGNOFF FAIL, and its final database was the route alone, since no ECO on
+it converged. The later passes of the top have not yet reached a routed database. The figures
+below are from ``top-signoff-7`` unless named.
 
 =============================== ======================================================= ==================
 Item                            Figure                                                  Run
@@ -313,14 +311,12 @@ slew and capacitance            1,280 pins over 320 ps at SS, worst 1.32 ns behi
                                 tie cell of ``axi_bresp[0]`` and ``axi_rresp[0]``;
                                 2 drivers over 23.04 fF, worst 29.5 fF
 ``VDD`` drop                    5.33% (37.3 mV) against 2.1%, in the south border rows  ``top-signoff-7``
-flat timing across the levels   setup -91.9 ps at 821 endpoints, hold -66.7 ps at 105   ``top-signoff-7``,
-                                at SS in func, -4.4 ps at FF; 1,112 unconstrained scan  ``merger-closure-5``
-                                inputs in ``func_off``
-partition slew                  one pin at 323.3 ps against 320 ps at SS                ``merger-signoff-7``
+flat timing across the levels   setup -91.9 ps at 821 endpoints, hold -66.7 ps at 105   ``top-signoff-7``
+                                at SS in func, -4.7 ps at FF inside the instances with
+                                the partition of ``merger-closure-6`` (the partition
+                                now keeps +12.3 ps at FF)
 idle power of the top alone     24.87% of its full load against 15% (the design's total ``top-signoff-7``
                                 4.24% passes)
-surviving mutant                partition mutant 31, ``store_count_next[0]`` stuck at   ``merger-signoff-7``
-                                0, which cannot change ``in_ready`` (29 of 30 caught)
 =============================== ======================================================= ==================
 
 Open items of the integration itself:
