@@ -146,3 +146,65 @@ overflows, 196 of them one M7 track over capacity in a column over the south row
    [INFO GRT-0018] Total wirelength: 1088601 um
    route, global: ss setup -159.1 ps, hold -60.4 ps
    route, global: ff setup 81.4 ps, hold -30.3 ps
+
+The stage's setup repair on these parasitics (margin 80 ps, 3,440 endpoints at the start) took
+about 100 minutes and ended with the worst setup at -128.2 ps on global-route parasitics
+(2,821 cells resized, 291 buffers). Since that is short of the -100 ps that detailed routing
+needs, the ninth pass stops here.
+
+Tenth pass: the isolation register
+----------------------------------
+
+The worst setup of both the clock tree and the global route are clock gate enables. On the
+clock tree of top-cts-9, 177 of the 376 gate enable pins miss (a separate timing session on the
+stage's database), in two groups by startpoint:
+
+========================= ====== ==========
+Startpoint                Gates  Worst
+========================= ====== ==========
+``u_power_ctrl.iso_n_q``  121    -152.6 ps
+``ch_valid[*]`` inputs    56     -81.0 ps
+========================= ====== ==========
+
+``u_power_ctrl.iso_n_q`` is the register behind ``iso_n`` and ``inst_on``. Besides the clamps,
+``inst_on`` feeds the release arbiter's take and clear logic and so the collection buffers'
+gate enables at the spine's centre, within one core clock from an ``axi_aclk`` edge. The placer
+left the register at x = 89.7 um, next to the power controller, 220 um from the arbiter. The
+placement stage now moves the register and the 12 buffers and inverters that synthesis put
+behind it to the centre of the 66 cells that they drive (x = 202.0 um). The tenth pass takes
+this and the partition of merger-signoff-10:
+
+================================== ============ ============
+Figure                             top-cts-9    top-cts-10
+================================== ============ ============
+Placement setup (estimate)         -64.7 ps     -36.7 ps
+Setup after repair, SS             -152.6 ps    -110.8 ps
+Gate enables below zero (stage)    179 of 368   145 of 368
+Worst from ``iso_n_q``             -152.6 ps    -105.9 ps
+Worst from ``ch_valid``            -81.0 ps     -48.0 ps
+Hold after repair, SS / FF         +11.4 / +5.0 +13.3 / +2.8 ps
+Hold buffers                       4,534        4,577
+Skew across hierarchy, SS / FF     3.9 / -23.0  3.8 / -23.2 ps
+================================== ============ ============
+
+The placement's worst paths are outputs, as before (``dec_valid[0]`` behind the core reset
+synchronizer, ``dec_data`` behind the read pointer's select). The register's move gains 47 ps on
+the gate enables, and they still miss by up to 105.9 ps. The rest of the gap is in the logic: the
+arbiter's take, free and clear terms all take ``inst_on`` combinationally, so an ``axi_aclk``
+register reaches every collection buffer's gate enable within one core clock across the spine.
+A copy of ``inst_on`` registered on ``clk`` beside the arbiter would remove the wire from these
+paths, but it moves the arbiter's reaction to an abort by one cycle, which is a change of the
+RTL's behaviour that needs its own review case and test. It is not made here.
+
+Not done or not checked
+-----------------------
+
+- No detailed route, final database, GDS, whole sign-off run or own check of the top was made
+  in either pass. The top's last whole run stays top-signoff-7, whose databases were not kept.
+- The ninth pass's second global route (after repair) was not reached when this record was
+  written, and the tenth pass's global route was started only after its clock tree.
+- Setup repair on global-route parasitics with an 80 ps margin took about 100 minutes
+  (top-groute-9b). The stage needs a cheaper repair, or the tree stage must leave
+  much less to repair.
+- The diagnosis routes (top-grdiag-9a to 9e) ran on a top placed with the partition's placed
+  views; their timing is not the pass's.

@@ -61,7 +61,9 @@ each crossed an instance row three times. With M8 in the router's range at no ca
 chains moved to the spine, the first route left 233 overflows after five iterations, against
 24,991 in top-groute-8 (`runs/top_pass9.rst`). The ninth pass's clock tree ends at -152.6 ps on
 clock gate enables behind the isolation register (top-cts-9), so its detailed route was not
-started; the tenth pass places that register at the centre of its logic.
+started. The tenth pass moves that register to the centre of its logic and takes the partition
+of merger-signoff-10; its tree ends at -110.8 ps (top-cts-10), still short of what detailed
+routing needs.
 
 Closed:
 
@@ -86,19 +88,25 @@ Open, with figures in `signoff/pending` and `runs/`:
 
 - The top misses in top-signoff-7: setup -91.0 ps (273 endpoints) and -59.3 ps at the outputs,
   hold -36.7 ps at SS and -0.6 ps at FF, 1,280 pins over the slew limit and `VDD` drop 5.33%.
-  Their causes were found: the global router treated M7 over the instances as blocked, so 853
-  nets across an instance row went down the channels (run top-corr-7); the channel data inputs
-  had BUFx12f buffers in the south border; one tie cell drove two outputs far apart; the clock
-  gates arrived 107 ps ahead of their registers (37.6 ps in top-cts-8). The eighth pass carries
-  the fixes, but has not yet routed. Opening M7 over the instances to the global router by taking
-  M8 into its range at no capacity left overflow at the instance edges (top-groute-8a).
+  Their causes were found, and the later passes carry the fixes (pin buffers out of the south
+  border, one tie cell per load, clock gates copied beside their registers, M7 open over the
+  instances to the global router, input buffer chains moved into the spine), but no later pass
+  has routed.
+- The top's clock tree leaves setup at -110.8 ps on clock gate enables (top-cts-10, from
+  -152.6 ps in top-cts-9): the release arbiter takes `inst_on`, an `axi_aclk` register, into the
+  collection buffers' gate enables combinationally across the spine. Moving the register to the
+  centre of its logic gained 47 ps; the rest needs an RTL change (a registered copy beside the
+  arbiter), which shifts the abort by a cycle and needs a review case. The decoder outputs miss
+  their budget at placement behind the reset synchronizer and the read pointer's select (T3).
+- Repair on global-route parasitics with an 80 ps margin took about 100 minutes and left
+  -128.2 ps (top-groute-9b), short of the -100 ps that the route stage needs.
 - The clamp check fails on the seventh pass's final netlist: 591 buffers on 449 instance outputs
   ahead of their clamps. The eighth pass keeps those nets from repair and places each clamp at its
   pin (the stitched netlist passes).
 - The top alone draws 24.87% of its full load when idle; the design's total is 4.24%.
 - The cell count is off the estimate: 193,642 placed cells against about 169,000, the top alone
-  39,826 against 17,000. `doc/plan.rst` derives the top's size by unit (32,193 cells at
-  synthesis). Nothing was padded or cut.
+  39,826 against 17,000 (42,004 in top-place-10). `doc/plan.rst` derives the top's size by unit
+  (32,193 cells at synthesis, 32,160 in top-synth-9). Nothing was padded or cut.
 
 Mutant 31 of the partition (`store_count_next[0]` stuck at 0 in the ingress buffer's held count)
 survives the bench. `make mutant-proof` runs a Yosys induction of the true and the mutated
