@@ -149,8 +149,12 @@ overflows, 196 of them one M7 track over capacity in a column over the south row
 
 The stage's setup repair on these parasitics (margin 80 ps, 3,440 endpoints at the start) took
 about 100 minutes and ended with the worst setup at -128.2 ps on global-route parasitics
-(2,821 cells resized, 291 buffers). Since that is short of the -100 ps that detailed routing
-needs, the ninth pass stops here.
+(2,821 cells resized, 291 buffers), and hold at +13.6 ps at SS and +4.8 ps at FF::
+
+   route, global, repaired on the first route: ss setup -128.2 ps, hold 13.6 ps
+   route, global, repaired on the first route: ff setup 109.5 ps, hold 4.8 ps
+
+Since that is short of the -100 ps that detailed routing needs, the ninth pass stops there.
 
 Tenth pass: the isolation register
 ----------------------------------
@@ -187,6 +191,13 @@ Hold buffers                       4,534        4,577
 Skew across hierarchy, SS / FF     3.9 / -23.0  3.8 / -23.2 ps
 ================================== ============ ============
 
+The first global route of the tenth pass (top-groute-10, five iterations) leaves 37 overflows
+against 233 in top-groute-9b, with setup at -178.4 ps on its parasitics before repair::
+
+   route: 813 edge input buffers and 545 buffers behind them moved to the spine, 10 added there
+   Total         11489587       1689467           14.70%             1 /  1 / 37
+   route, global: ss setup -178.4 ps, hold -6.6 ps
+
 The placement's worst paths are outputs, as before (``dec_valid[0]`` behind the core reset
 synchronizer, ``dec_data`` behind the read pointer's select). The register's move gains 47 ps on
 the gate enables, and they still miss by up to 105.9 ps. The rest of the gap is in the logic: the
@@ -201,8 +212,8 @@ Not done or not checked
 
 - No detailed route, final database, GDS, whole sign-off run or own check of the top was made
   in either pass. The top's last whole run stays top-signoff-7, whose databases were not kept.
-- The ninth pass's second global route (after repair) was not reached when this record was
-  written, and the tenth pass's global route was started only after its clock tree.
+- The ninth pass's second global route (after repair) and the tenth pass's repair on its first
+  route had not ended when this record was written.
 - Setup repair on global-route parasitics with an 80 ps margin took about 100 minutes
   (top-groute-9b). The stage needs a cheaper repair, or the tree stage must leave
   much less to repair.
