@@ -68,7 +68,7 @@ top-cts-9         rrm_top    e86c374    clock tree -152.6            +5.0 FF    
 top-groute-9a     rrm_top    e86c374    glob. rte                             5363          first route, stopped
 merger-run-10a    rrm_merger efe66a6*   sign-off   +5.1       0      +12.3 FF 0     fail    stale GDS, DRC and LVS fail
 merger-signoff-10 rrm_merger efe66a6*   sign-off   +5.1       0      +12.3 FF 0     0       57.0%, PASS
-top-groute-9b     rrm_top    e86c374    glob. rte  -128.2            +4.8 FF  233           first route, repair, stopped
+top-groute-9b     rrm_top    e86c374    glob. rte  -86.2      -7750  -16.4    0             second route, not routed
 top-place-10      rrm_top    e86c374    placement  -36.7      -313.8 +43.6                  42,004
 top-cts-10        rrm_top    e86c374    clock tree -110.8            +2.8 FF        0       4,577 hold buffers
 top-groute-10     rrm_top    e86c374    glob. rte  -178.4            -12.9    37            first route, before repair

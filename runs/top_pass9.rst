@@ -154,7 +154,18 @@ about 100 minutes and ended with the worst setup at -128.2 ps on global-route pa
    route, global, repaired on the first route: ss setup -128.2 ps, hold 13.6 ps
    route, global, repaired on the first route: ff setup 109.5 ps, hold 4.8 ps
 
-Since that is short of the -100 ps that detailed routing needs, the ninth pass stops there.
+The second full global route then ends with no overflow, the first of the eighth pass's fixes
+to do so, with setup at -86.2 ps on its parasitics and a total of -7.75 ns::
+
+   Total         11489804       1697273           14.77%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1093446 um
+   route, global, second route: ss setup -86.2 ps, hold -16.4 ps
+   route, global, second route: ff setup 147.9 ps, hold -11.5 ps
+
+The route stage starts detailed routing only with the worst setup within 100 ps and the total
+within 1 ns at SS, so the ninth pass stops there. ``top_groute_9b.png`` shows its cells after
+this route: the spine's centre, where the crossbar and release arbiters stand, is the dense
+part, and the borders hold only the port buffers.
 
 Tenth pass: the isolation register
 ----------------------------------
@@ -212,8 +223,7 @@ Not done or not checked
 
 - No detailed route, final database, GDS, whole sign-off run or own check of the top was made
   in either pass. The top's last whole run stays top-signoff-7, whose databases were not kept.
-- The ninth pass's second global route (after repair) and the tenth pass's repair on its first
-  route had not ended when this record was written.
+- The tenth pass's repair on its first global route had not ended when this record was written.
 - Setup repair on global-route parasitics with an 80 ps margin took about 100 minutes
   (top-groute-9b). The stage needs a cheaper repair, or the tree stage must leave
   much less to repair.

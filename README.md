@@ -58,8 +58,8 @@ found the cause of the eighth pass's congestion: with M7 the top of its range, t
 gave M7 no capacity over the instances, and the nets from the edge pins to their buffers at the
 spine's edge found no channel; hold repair had also left the input buffer chains at the pins, so
 each crossed an instance row three times. With M8 in the router's range at no capacity and the
-chains moved to the spine, the first route left 233 overflows after five iterations, against
-24,991 in top-groute-8 (`runs/top_pass9.rst`). The ninth pass's clock tree ends at -152.6 ps on
+chains moved to the spine, the stage's second route has no overflow, against 24,991 in
+top-groute-8 (top-groute-9b, `runs/top_pass9.rst`). The ninth pass's clock tree ends at -152.6 ps on
 clock gate enables behind the isolation register (top-cts-9), so its detailed route was not
 started. The tenth pass moves that register to the centre of its logic and takes the partition
 of merger-signoff-10; its tree ends at -110.8 ps (top-cts-10), still short of what detailed
@@ -98,8 +98,10 @@ Open, with figures in `signoff/pending` and `runs/`:
   centre of its logic gained 47 ps; the rest needs an RTL change (a registered copy beside the
   arbiter), which shifts the abort by a cycle and needs a review case. The decoder outputs miss
   their budget at placement behind the reset synchronizer and the read pointer's select (T3).
-- Repair on global-route parasitics with an 80 ps margin took about 100 minutes and left
-  -128.2 ps (top-groute-9b), short of the -100 ps that the route stage needs.
+- The ninth pass's global route has no overflow after its repair and second route, with setup
+  at -86.2 ps and a total of -7.75 ns at SS (top-groute-9b). The route stage needs the total
+  within 1 ns, so no detailed route was started. The repair on global-route parasitics with an
+  80 ps margin took about 100 minutes.
 - The clamp check fails on the seventh pass's final netlist: 591 buffers on 449 instance outputs
   ahead of their clamps. The eighth pass keeps those nets from repair and places each clamp at its
   pin (the stitched netlist passes).
