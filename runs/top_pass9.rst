@@ -162,8 +162,17 @@ to do so, with setup at -86.2 ps on its parasitics and a total of -7.75 ns::
    route, global, second route: ss setup -86.2 ps, hold -16.4 ps
    route, global, second route: ff setup 147.9 ps, hold -11.5 ps
 
-The route stage starts detailed routing only with the worst setup within 100 ps and the total
-within 1 ns at SS, so the ninth pass stops there. ``top_groute_9b.png`` shows its cells after
+The worst paths on this route, from the stage's report::
+
+   -86.2   scan_in[16]              u_inc_table.table_q[59] (scan input pin)
+   -28.4   axi_awvalid              u_inc_table.table_q[68]
+   -47.5   u_power_ctrl.iso_n_q     u_release_arb.g_collect[0].u_collect.u_gate_0.u_icg_12
+   -44.2   u_power_ctrl.iso_n_q     u_release_arb.g_collect[1].u_collect.data_0[39]
+
+The repair took the gate enables behind the isolation register from -152.6 ps to -47.5 ps, but
+that register's paths into the collection and decoder port buffers are still among the worst;
+how the total of -7.75 ns splits by startpoint was not counted. The route stage starts detailed routing only with the worst setup within 100 ps and
+the total within 1 ns at SS, so the ninth pass stops there. ``top_groute_9b.png`` shows its cells after
 this route: the spine's centre, where the crossbar and release arbiters stand, is the dense
 part, and the borders hold only the port buffers.
 
