@@ -63,6 +63,7 @@ top-place-9       rrm_top    e86c374    placement  -64.7      -430.5 +43.6      
 top-grdiag-9a     rrm_top    e86c374    glob. rte                             106k          M2-M7, placed views, 5 iter.
 top-grdiag-9c     rrm_top    e86c374    glob. rte                             29            M2-M8, placed views, 5 iter.
 top-grdiag-9e     rrm_top    e86c374    glob. rte                             21            M2-M8, placed views, 30 iter.
+top-grdiag-9f     rrm_top    e86c374    glob. rte                             0             M2-M8, adjustment 0.2, 30 iter.
 merger-closure-9  rrm_merger efe66a6*   sign-off   +5.1       0      +12.3 FF 0     0       record fails (area), next pass
 top-cts-9         rrm_top    e86c374    clock tree -152.6            +5.0 FF        0       4,534 hold buffers
 top-groute-9a     rrm_top    e86c374    glob. rte                             5363          first route, stopped

@@ -88,14 +88,16 @@ top-grdiag-9b   M2 to M7, without it                             5        106,45
 top-grdiag-9c   M2 to M8, M8 at no capacity                      5        29         1,056,134
 top-grdiag-9d   as 9c, input buffers at their loads' centre      5        605        1,058,996
 top-grdiag-9e   as 9c                                            30       21         1,168,204
+top-grdiag-9f   as 9c, adjustment 0.2 on M2 to M7                30       0          1,054,137
 =============== ================================================ ======== ========== ============
 
 With M8 in the range at no capacity, M7 is open over the instances and the crossings take it.
 Moving the input buffers from the pin's column to their loads made it worse, since every
 crossing then needs a jog at the spine's edge. After 30 iterations (38 minutes) 21 GCells at the
 spine's centre (x 283 to 336 um, y 144 to 193 um), where the arbiters stand, keep one track too
-many in 16 to 22. The stage now takes M2 to M8 with M8 at no capacity, an adjustment of 0.2 on
-M2 to M7, and five iterations on its first route, which only feeds repair.
+many in 16 to 22. With an adjustment of 0.2 on M2 to M7 the same route has no overflow after
+16 minutes (top-grdiag-9f). The stage now takes M2 to M8 with M8 at no capacity, an adjustment
+of 0.2 on M2 to M7, and five iterations on its first route, which only feeds repair.
 
 Top: placement and clock tree
 -----------------------------
