@@ -43,8 +43,9 @@ Top units
   they are switched off.
 - ``rrm_release_arb`` takes the eight release buses, each through its clamps into a two-entry
   collection buffer at the instance's edge, and serves both decoder ports round-robin. Each decoder
-  port register is a two-entry skid buffer, so ``dec_ready`` ends there and ``rel_ready`` leaves the
-  top from a flop.
+  port register is a two-entry buffer whose head register drives the port's word pins with no
+  logic behind it and reads zero while it is empty, so ``dec_ready`` ends there and ``rel_ready``
+  leaves the top from a flop; only ``dec_valid`` takes the core reset's gate.
 - ``rrm_axi_regs`` is the AXI4-Lite slave and register file.
 - ``rrm_power_ctrl`` runs the switch handshake and drives isolation, the instances' reset and their
   root clock gates.
@@ -531,10 +532,15 @@ arrival, so top and instance registers form one skew group, and the port budgets
 mean. ``axi_aclk`` has a tree of its own from its west pin, with a chain that brings it to the core
 clock's mean arrival. The flow reports arrivals across the hierarchy in ``clock_hierarchy.rpt``. The top's own register groups
 (channel skid, crossbar output, collection and decoder buffers) have clock gates too, since idle
-power counts the top. Each of their entries has its own gate, which opens only when the entry is
-loaded. ``cg_force`` (``CTRL[0]``) holds the instances' root gates open while their clocks are on,
-and every gate inside the instances, but it does not reach the top's entry gates, because an entry
-clocked without a load would lose what it holds.
+power counts the top. Each of their entries has its own gate. A channel entry's gate opens only
+when the entry is loaded. The collection buffers', the crossbar output registers' and the decoder
+port buffers' gates open on what can load them, a push or a word behind the head, and not on the
+consumer's pop, so that the pop reaches the head entry's hold multiplexer rather than a gate
+enable, whose clock arrives about 40 ps before its registers' (run ``top-cts-10``: the pop made the
+collection buffers' gate enables miss by up to 105.9 ps at SS). ``cg_force`` (``CTRL[0]``) holds the
+instances' root gates open while their clocks are on, and every gate inside the instances, but it
+does not reach the top's entry gates, because an entry clocked without a load would lose what it
+holds.
 
 Power grid and IR drop
 ----------------------

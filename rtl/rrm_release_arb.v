@@ -214,7 +214,7 @@ module rrm_release_arb (
     for (gen_port = 0; gen_port < 2; gen_port = gen_port + 1) begin : g_port
       wire [PORT_WIDTH-1:0] head;
 
-      rrm_port_buf #(
+      rrm_dec_buf #(
         .WIDTH (PORT_WIDTH)
       ) u_port (
         .clk        (clk),
@@ -228,13 +228,14 @@ module rrm_release_arb (
         .space      (port_space[gen_port])
       );
 
+      // The head register reads zero while it is empty, so the word leaves it with no logic
+      // behind; only the valid closes with the core reset.
       assign dec_valid[gen_port]           = port_head_valid[gen_port] & port_open;
-      // The entries hold no reset, so the outputs are qualified by valid to stay known after reset.
-      assign dec_data[128*gen_port +: 128] = head[127:0] & {128{port_head_valid[gen_port]}};
-      assign dec_slot[4*gen_port +: 4]     = head[131:128] & {4{port_head_valid[gen_port]}};
-      assign dec_word[9*gen_port +: 9]     = head[140:132] & {9{port_head_valid[gen_port]}};
-      assign dec_last[gen_port]            = head[141] & port_head_valid[gen_port];
-      assign dec_abort[gen_port]           = head[142] & port_head_valid[gen_port];
+      assign dec_data[128*gen_port +: 128] = head[127:0];
+      assign dec_slot[4*gen_port +: 4]     = head[131:128];
+      assign dec_word[9*gen_port +: 9]     = head[140:132];
+      assign dec_last[gen_port]            = head[141];
+      assign dec_abort[gen_port]           = head[142];
 
       // The slot is freed a cycle after its last word leaves, so that dec_ready ends at this buffer.
       always @(posedge clk) begin

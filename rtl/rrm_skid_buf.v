@@ -26,7 +26,6 @@ module rrm_skid_buf #(
   wire            valid_1_next;
   wire            shift;
   wire            load_0;
-  wire            load_1;
 
   // OCCUPANCY
   assign valid_0_next = (valid_0 & ~pop) | valid_1 | push;
@@ -45,29 +44,35 @@ module rrm_skid_buf #(
   end
 
   // DATA
-  // Each entry has its own gate, opened only on a load, so the entries need no hold
-  // multiplexer. cg_force is kept off these gates, because an entry clocked without a
-  // load would lose what it holds.
+  // Each entry has its own gate, which opens on what can load it and not on the pop, so that
+  // the consumer's decision reaches the entries' data inputs rather than a gate enable, whose
+  // clock arrives earlier (top-cts-10). The second entry opens on every push: a word that it
+  // takes without a load is never valid there. The head entry opens on a push or while the
+  // second entry is full, and holds by its multiplexer when the pop does not come. cg_force is
+  // kept off these gates, because an entry clocked without a load would lose what it holds.
   assign shift  = pop & valid_1;
   assign load_0 = push & (~valid_0 | (pop & ~valid_1));
-  assign load_1 = push & ((valid_0 & ~pop) | valid_1);
 
   rrm_clock_gate u_gate_0 (
     .clk         (clk),
-    .enable      (shift | load_0),
+    .enable      (push | valid_1),
     .test_enable (scan_mode),
     .gated_clk   (gated_clk_0)
   );
 
   rrm_clock_gate u_gate_1 (
     .clk         (clk),
-    .enable      (load_1),
+    .enable      (push),
     .test_enable (scan_mode),
     .gated_clk   (gated_clk_1)
   );
 
   always @(posedge gated_clk_0) begin
-    data_0 <= shift ? data_1 : push_data;
+    if (shift) begin
+      data_0 <= data_1;
+    end else if (load_0) begin
+      data_0 <= push_data;
+    end
   end
 
   always @(posedge gated_clk_1) begin

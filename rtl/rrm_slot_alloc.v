@@ -27,6 +27,7 @@ module rrm_slot_alloc (
 
   // STATE
   output     [15:0] slot_busy,
+  output            slots_free,    // no slot busy or granted
   output     [15:0] slot_accum,
   output reg [15:0] slot_first,
   output reg [15:0] slot_final,
@@ -266,6 +267,10 @@ module rrm_slot_alloc (
 
   assign grant_hold = hold_q;
   assign slot_busy  = taken;
+  // The grant's one-hot word is never zero, so no slot is taken exactly when none is busy and
+  // no grant is valid. Written so, the power controller's drain check skips the grant decode
+  // (top-cts-10: u_slot_alloc.gnt_id_q[0] to u_power_ctrl.iso_n_q, -57.1 ps at SS).
+  assign slots_free = ~|busy & ~gnt_valid_q;
   assign slot_accum = accum_q;
 
 endmodule

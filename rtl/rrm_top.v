@@ -106,6 +106,7 @@ module rrm_top (
   wire         grant_en;
   wire         sw_request;
   wire [15:0]  slot_busy;
+  wire         slots_free;
   wire [31:0]  drop_count;
   wire [31:0]  lost_count;
   wire [31:0]  error_count;
@@ -171,7 +172,7 @@ module rrm_top (
     .settle       (pwr_settle),
     .ack_timeout  (pwr_ack_timeout),
     .down_timeout (pwr_down_timeout),
-    .slots_free   (~|slot_busy),
+    .slots_free   (slots_free),
     .pwr_sw_ack   (pwr_sw_ack),
     .sw_request   (sw_request),
     .iso_n        (iso_n),
@@ -297,6 +298,7 @@ module rrm_top (
     .free_valid      (free_valid),
     .free_slot       (free_slot),
     .slot_busy       (slot_busy),
+    .slots_free      (slots_free),
     .slot_accum      (slot_accum),
     .slot_first      (slot_first),
     .slot_final      (slot_final),

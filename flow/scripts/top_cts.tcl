@@ -397,18 +397,22 @@ proc lengthen {sink count prefix} {
   set input [$sink getNet]
   lassign [[$sink getInst] getLocation] x y
   set index 0
+  set head $sink
   for {set added 0} {$added < $count} {incr added} {
     while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
     set buffer [odb::dbInst_create $block $delay_master ${prefix}_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
+    if {$added == 0} { set head [$buffer findITerm A] }
     set input [odb::dbNet_create $block ${prefix}_net_$index]
     $input setSigType CLOCK
     [$buffer findITerm Y] connect $input
   }
   $sink disconnect
   $sink connect $input
+  # The pin that now takes the chain's input: its first buffer, or the sink itself.
+  return $head
 }
 
 proc shorten {sink count prefix} {
@@ -544,7 +548,40 @@ set axi_arrival [mean_arrival [register_clock_pins $axi_tree]]
 set count [expr {max(0, int(round(($core_arrival - $axi_arrival) / $step)))}]
 puts [format "cts: register clock at %.1f ps, core clock at %.1f ps, %d delay buffers" \
   [expr {$axi_arrival * 1e12}] [expr {$core_arrival * 1e12}] $count]
+
+# ROOT CLONES
+# The tree builder clones a tree's driver for a far cluster of its sinks and hangs the clone on
+# the driver's input net (top-cts-10: clone_1_axi_clk_root took the 128 increment table
+# registers, which so stood in front of the register clock's chain, 500 ps early at SS). Each
+# clone of the register clock's root gets a chain of its own, from its registers' arrival to the
+# tree's, and hangs behind the register clock's chain like the root. The core clock's branches
+# are balanced by their own chains, so a clone there stops the stage.
+set axi_input [[$axi_root findITerm A] getNet]
+set clone_heads {}
+foreach iterm [$axi_input getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getInst] eq $axi_root} continue
+  set clone [$iterm getInst]
+  if {![string match clone_* [$clone getName]] || ![string match BUF* [[$clone getMaster] getName]]} {
+    error "cts: [$clone getName] on the register clock root's input is not a clone of the root"
+  }
+  set clone_pins [register_clock_pins [[$clone findITerm Y] getNet]]
+  set clone_arrival [mean_arrival $clone_pins]
+  set clone_count [expr {max(0, int(round(($axi_arrival - $clone_arrival) / $step)))}]
+  puts [format "cts: %s, a clone of the register clock root, drives %d registers at %.1f ps, %d delay buffers" \
+    [$clone getName] [llength $clone_pins] [expr {$clone_arrival * 1e12}] $clone_count]
+  lappend clone_heads [lengthen $iterm $clone_count [$clone getName]_delay]
+}
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]] && ![string match clone_*_axi_clk_root [$inst getName]]} {
+    error "cts: the tree builder cloned a driver of the core clock ([$inst getName]), which no chain balances"
+  }
+}
 lengthen [$axi_root findITerm A] $count axi_clk_delay
+set axi_end [[$axi_root findITerm A] getNet]
+foreach head $clone_heads {
+  $head disconnect
+  $head connect $axi_end
+}
 
 legalize
 check_placement -verbose
