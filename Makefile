@@ -66,11 +66,18 @@ ci: $(CI_STAGES)
 # Every level from a clean checkout to GDS, the sign-off command on each, and the own scripts.
 # The build steps stop at the first failure. The checks all run, and the target fails at the end
 # if any of them failed.
-SIGNOFF_CHECKS = merger-scan-sim merger-signoff fourstate top-scan-sim fourstate-final top-signoff own-checks own-checks-bad
+SIGNOFF_CHECKS = merger-scan-sim merger-signoff fourstate equivalence top-scan-sim fourstate-final top-signoff own-checks own-checks-bad
 
 .PHONY: fourstate
 fourstate:
 	bash tests/fourstate/run.sh
+
+# BUFFER EQUIVALENCE (outside CI)
+# The top's two-entry buffers against their references before commit 1e7ea4a, and two planted
+# errors that the comparison must catch.
+.PHONY: equivalence
+equivalence:
+	bash tests/equivalence/run.sh
 
 signoff:
 	$(MAKE) function

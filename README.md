@@ -134,6 +134,16 @@ One change came after the freeze, in e86c374: a keep on the instances' `cg_force
 `u_merger_7/cg_force`). It changes no function, latency or protocol; `make function` and the
 four-state simulation pass on it. Two RTL comments were corrected in the same commit.
 
+A second change came in 1e7ea4a, from the clock tree of top-cts-10 and the output misses of
+top-signoff-7. The collection buffers' and crossbar output registers' gates (`rrm_skid_buf`) open
+on a push or a waiting word instead of on the consumer's pop, and the head entry holds by a
+multiplexer; the decoder port buffers (`rrm_dec_buf`, new) drive the word pins from their head
+register, which reads zero while empty; the slot allocator gives the power controller
+`slots_free` without the grant decode. Each buffer gives the same outputs in every cycle as the
+module that it replaces, so no latency, protocol or pipeline changes: `make equivalence`
+compares both buffers with copies of the previous modules over 500,000 random cycles (push,
+pop, clear and reset) and finds no difference, and it fails on each of two planted errors. `make function` and the four-state simulation pass on it.
+
 ## Using the repository
 
 | Command | What it does |
