@@ -23,7 +23,6 @@ module rrm_dec_buf #(
   wire            gated_clk_tail;
   wire            take_tail;
   wire            take_push;
-  wire            head_empties;
   wire            tail_push;
   wire            head_valid_next;
   wire            tail_valid_next;
@@ -33,7 +32,6 @@ module rrm_dec_buf #(
   // empty or empties with no tail; any other push waits in the tail.
   assign take_tail    = pop & tail_valid_q;
   assign take_push    = push & (~head_valid_q | (pop & ~tail_valid_q));
-  assign head_empties = pop & ~tail_valid_q & ~push;
   assign tail_push    = push & ~take_push;
 
   assign head_valid_next = (head_valid_q & ~pop) | take_tail | take_push;
@@ -71,13 +69,16 @@ module rrm_dec_buf #(
     .gated_clk   (gated_clk_tail)
   );
 
+  // The pop comes last, from the decoder's ready, so it selects between the two next words
+  // that the head would take with and without it, both made from registers and the push.
+  wire [WIDTH-1:0] head_on_pop  = tail_valid_q ? tail_q : (push ? push_data : {WIDTH{1'b0}});
+  wire [WIDTH-1:0] head_no_pop  = (head_valid_q | ~push) ? head_q : push_data;
+
   always @(posedge gated_clk_head) begin
-    if (!rst_n || head_empties) begin
+    if (!rst_n) begin
       head_q <= {WIDTH{1'b0}};
-    end else if (take_tail) begin
-      head_q <= tail_q;
-    end else if (take_push) begin
-      head_q <= push_data;
+    end else begin
+      head_q <= pop ? head_on_pop : head_no_pop;
     end
   end
 

@@ -24,8 +24,6 @@ module rrm_skid_buf #(
   wire            gated_clk_1;
   wire            valid_0_next;
   wire            valid_1_next;
-  wire            shift;
-  wire            load_0;
 
   // OCCUPANCY
   assign valid_0_next = (valid_0 & ~pop) | valid_1 | push;
@@ -50,9 +48,6 @@ module rrm_skid_buf #(
   // takes without a load is never valid there. The head entry opens on a push or while the
   // second entry is full, and holds by its multiplexer when the pop does not come. cg_force is
   // kept off these gates, because an entry clocked without a load would lose what it holds.
-  assign shift  = pop & valid_1;
-  assign load_0 = push & (~valid_0 | (pop & ~valid_1));
-
   rrm_clock_gate u_gate_0 (
     .clk         (clk),
     .enable      (push | valid_1),
@@ -67,12 +62,12 @@ module rrm_skid_buf #(
     .gated_clk   (gated_clk_1)
   );
 
+  // The pop comes last, so it selects between the head's next words with and without it.
+  wire [WIDTH-1:0] head_on_pop = valid_1 ? data_1 : (push ? push_data : data_0);
+  wire [WIDTH-1:0] head_no_pop = (push & ~valid_0) ? push_data : data_0;
+
   always @(posedge gated_clk_0) begin
-    if (shift) begin
-      data_0 <= data_1;
-    end else if (load_0) begin
-      data_0 <= push_data;
-    end
+    data_0 <= pop ? head_on_pop : head_no_pop;
   end
 
   always @(posedge gated_clk_1) begin

@@ -50,10 +50,10 @@ run() {
 run rtl pass "$root/rtl/rrm_skid_buf.v" "$root/rtl/rrm_dec_buf.v"
 
 # BAD CASES
-# The head entry's gate without the waiting word, and a decoder head that empties on a pop even
-# when a word is pushed in the same cycle.
+# The head entry's gate without the waiting word, and a decoder head that keeps its word when a
+# pop empties it.
 sed 's/\.enable      (push | valid_1),/.enable      (push),/' "$root/rtl/rrm_skid_buf.v" > "$work/bad_skid_buf.v"
-sed 's/assign head_empties = pop & ~tail_valid_q & ~push;/assign head_empties = pop \& ~tail_valid_q;/' \
+sed 's/(push ? push_data : {WIDTH{1.b0}});/(push ? push_data : head_q);/' \
   "$root/rtl/rrm_dec_buf.v" > "$work/bad_dec_buf.v"
 for bad in skid dec; do
   if cmp -s "$work/bad_${bad}_buf.v" "$root/rtl/rrm_${bad}_buf.v"; then
