@@ -22,6 +22,40 @@ foreach corner {SS FF} {
   read_liberty -corner $scene $views/rrm_merger_$scene.lib
 }
 
+# CLOCK NETWORK
+# Timing repair swaps and sizes any cell on a critical path's clock as well. On the tree of
+# top-cts-11 it swapped 1,291 cells to a faster threshold voltage, the trunk's buffers among them,
+# so the registers no longer arrived where the tree's balance had put them: the decoder port
+# registers clocked 140 ps before the mean arrival that the port budgets count from, and setup
+# ended at -161.9 ps, worse than before repair's last phase. Every buffer, inverter and clock gate
+# that either clock passes is therefore kept from repair once the tree is built.
+proc protect_clock_network {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {clk axi_aclk} { lappend nets [[$block findBTerm $port] getNet] }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|HB|ICG)} $master]} continue
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      $inst setDoNotTouch 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  puts "clock network: [dict size $seen] buffers, inverters and gates kept from repair"
+  if {[dict size $seen] < 100} {
+    error "clock network: only [dict size $seen] cells found behind the clock ports"
+  }
+}
+
 # Slack at each corner on one line, for the stage logs.
 proc report_corner_slacks {stage} {
   foreach scene {ss ff} {

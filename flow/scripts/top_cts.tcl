@@ -557,22 +557,46 @@ puts [format "cts: register clock at %.1f ps, core clock at %.1f ps, %d delay bu
 # tree's, and hangs behind the register clock's chain like the root. The core clock's branches
 # are balanced by their own chains, so a clone there stops the stage.
 set axi_input [[$axi_root findITerm A] getNet]
+# Each other load of the root's input starts a branch (the clone, or the repeaters that the tree
+# builder put in front of it) that must end at clones of the root only.
+proc branch_clones {iterm} {
+  set clones {}
+  set insts [list [$iterm getInst]]
+  while {[llength $insts]} {
+    set insts [lassign $insts inst]
+    if {[string match clone_*_axi_clk_root [$inst getName]]} {
+      lappend clones $inst
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend insts [$load getInst] }
+      }
+    } else {
+      error "cts: [$inst getName] stands between the register clock root's input and its clones"
+    }
+  }
+  return $clones
+}
 set clone_heads {}
+set clones {}
 foreach iterm [$axi_input getITerms] {
   if {![$iterm isInputSignal] || [$iterm getInst] eq $axi_root} continue
-  set clone [$iterm getInst]
-  if {![string match clone_* [$clone getName]] || ![string match BUF* [[$clone getMaster] getName]]} {
-    error "cts: [$clone getName] on the register clock root's input is not a clone of the root"
+  set branch [branch_clones $iterm]
+  if {![llength $branch]} {
+    error "cts: [[$iterm getInst] getName] on the register clock root's input leads to no clone of the root"
   }
+  lappend clone_heads $iterm
+  lappend clones {*}$branch
+}
+foreach clone $clones {
   set clone_pins [register_clock_pins [[$clone findITerm Y] getNet]]
   set clone_arrival [mean_arrival $clone_pins]
   set clone_count [expr {max(0, int(round(($axi_arrival - $clone_arrival) / $step)))}]
   puts [format "cts: %s, a clone of the register clock root, drives %d registers at %.1f ps, %d delay buffers" \
     [$clone getName] [llength $clone_pins] [expr {$clone_arrival * 1e12}] $clone_count]
-  lappend clone_heads [lengthen $iterm $clone_count [$clone getName]_delay]
+  lengthen [$clone findITerm A] $clone_count [$clone getName]_delay
 }
 foreach inst [$block getInsts] {
-  if {[string match clone_* [$inst getName]] && ![string match clone_*_axi_clk_root [$inst getName]]} {
+  if {[string match clone_* [$inst getName]] && $inst ni $clones} {
     error "cts: the tree builder cloned a driver of the core clock ([$inst getName]), which no chain balances"
   }
 }
@@ -617,6 +641,7 @@ report_checks -path_delay min -scenes ff -group_path_count 3 -format full_clock_
 write_db $build/5_2_cts_unrepaired.odb
 
 # TIMING REPAIR
+protect_clock_network
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 200 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 12 -setup_margin 0 -max_buffer_percent 40 -skip_pin_swap -skip_gate_cloning
 legalize

@@ -66,6 +66,7 @@ report_top_timing 6_2_eco_before
 # placement. Repaired on placement estimates (run top-eco-6), the route-only final of top-route-6
 # still had 1,283 pins over the slew limit at SS, up to 0.89 ns on channel data nets whose routed
 # wire was longer than the estimate.
+protect_clock_network
 buffer_scan_enable {repair_design -slew_margin 10}
 report_corner_slacks "eco, slew repaired"
 

@@ -89,6 +89,7 @@ legalize
 # freed as at placement. Incremental routing after repair stopped the router twice on this
 # database (GRT-0183 heap underflow on net94, then a crash in GlobalRouter::addDirtyNet), so the
 # stage routes once, after every change.
+protect_clock_network
 estimate_parasitics -placement
 buffer_scan_enable repair_design
 legalize
