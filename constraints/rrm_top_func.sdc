@@ -59,6 +59,13 @@ set_input_delay {*}$core -max 400 $test
 set_input_delay {*}$core -min 0 $test
 set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# The top's chains (scan_in[16] to [19]) enter at a scan flop's scan data pin through buffers only
+# (the chains as the scan shift simulation traces them), and scan_en, held low by this mode's case
+# analysis, keeps every scan flop on its functional input, so nothing that enters there is
+# captured in this mode. Their setup is not a path here (run top-cts-12: scan_in[16] to
+# u_axi_regs.bresp_q[1]/SI, 450 um of wire, -73.2 ps); the hold check stays, and scan_shift times
+# them in full.
+set_false_path -setup -from [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
 
 # AXI4-Lite and power handshake
 set axi_in [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready pwr_sw_ack}]
