@@ -27,13 +27,15 @@ foreach corner {SS FF} {
 # top-cts-11 it swapped 1,291 cells to a faster threshold voltage, the trunk's buffers among them,
 # so the registers no longer arrived where the tree's balance had put them: the decoder port
 # registers clocked 140 ps before the mean arrival that the port budgets count from, and setup
-# ended at -161.9 ps, worse than before repair's last phase. Every buffer, inverter and clock gate
-# that either clock passes is therefore kept from repair once the tree is built.
+# ended at -161.9 ps, worse than before repair's last phase. Every buffer and inverter that either
+# clock passes is therefore kept from repair once the tree is built. The clock gates are not:
+# marked so, they stopped repair_design from buffering their enables (RSZ-3006 on top-cts-12).
 proc protect_clock_network {} {
   set block [ord::get_db_block]
   set nets {}
   foreach port {clk axi_aclk} { lappend nets [[$block findBTerm $port] getNet] }
   set seen [dict create]
+  set kept 0
   while {[llength $nets]} {
     set nets [lassign $nets net]
     foreach iterm [$net getITerms] {
@@ -44,15 +46,21 @@ proc protect_clock_network {} {
       if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
       if {[dict exists $seen [$inst getName]]} continue
       dict set seen [$inst getName] 1
-      $inst setDoNotTouch 1
+      # A gate stays open to repair: repair buffers its enable net, in front of the gate.
+      if {![string match ICG* $master]} {
+        $inst setDoNotTouch 1
+        incr kept
+      } else {
+        $inst setDoNotTouch 0
+      }
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
       }
     }
   }
-  puts "clock network: [dict size $seen] buffers, inverters and gates kept from repair"
-  if {[dict size $seen] < 100} {
-    error "clock network: only [dict size $seen] cells found behind the clock ports"
+  puts "clock network: $kept buffers and inverters kept from repair, [expr {[dict size $seen] - $kept}] clock gates left to it"
+  if {$kept < 100} {
+    error "clock network: only $kept buffers and inverters found behind the clock ports"
   }
 }
 
