@@ -73,8 +73,8 @@ fourstate:
 	bash tests/fourstate/run.sh
 
 # BUFFER EQUIVALENCE (outside CI)
-# The top's two-entry buffers against their references before commit 1e7ea4a, and two planted
-# errors that the comparison must catch.
+# The top's two-entry buffers and release arbiter against their earlier copies, and planted
+# errors that each comparison must catch.
 .PHONY: equivalence
 equivalence:
 	bash tests/equivalence/run.sh

@@ -141,7 +141,23 @@ module rrm_release_arb (
     abort_push = locked & {2{~inst_on}} & port_space;
   end
 
-  assign collect_pop = take_0 | take_1;
+  // The collection buffers clear while the instances are off and keep nothing that a pop of that
+  // cycle would change, so their pops are the takes as if the instances were on. inst_on, an
+  // axi_aclk register, so reaches the port state and not the 1,112 bits of the buffers' head
+  // entries (top-cts-12: u_power_ctrl.iso_n_q to g_collect[1].data_0, -103.0 ps at SS).
+  reg  [1:0]    free_if_on;
+  reg  [7:0]    pop_0;
+  reg  [7:0]    pop_1;
+
+  always @(*) begin
+    free_if_on = ~locked & port_space;
+    pop_0 = (owner_hot_0 & collect_valid & {8{port_space[0]}})
+          | (free_if_on[0] ? first_pick : 8'd0);
+    pop_1 = (owner_hot_1 & collect_valid & {8{port_space[1]}})
+          | (free_if_on[1] ? (free_if_on[0] ? second_pick : first_pick) : 8'd0);
+  end
+
+  assign collect_pop = pop_0 | pop_1;
 
   // WORD SELECT
   always @(*) begin

@@ -1,7 +1,7 @@
 #!/bin/bash
 # usage: tests/equivalence/run.sh [CYCLES]
-# Compares the top's two-entry buffers in the RTL with their references in tests/cases/equivalence,
-# then shows that the comparison fails on two planted errors. A run that ends without its result
+# Compares the top's two-entry buffers and its release arbiter in the RTL with their references in
+# tests/cases/equivalence, then shows that each comparison fails on planted errors. A run that ends without its result
 # lines counts as a failure.
 set -u
 
@@ -63,6 +63,50 @@ for bad in skid dec; do
 done
 run bad_skid skid "$work/bad_skid_buf.v" "$root/rtl/rrm_dec_buf.v"
 run bad_dec dec "$root/rtl/rrm_skid_buf.v" "$work/bad_dec_buf.v"
+
+# RELEASE ARBITER
+# The arbiter against its copy before the collection buffers' pops left inst_on out, with the
+# buffers of the RTL in both, and two planted errors: pops that ignore the decoder port's space,
+# and collection buffers that no longer clear while the instances are off.
+release() {
+  local name=$1 expect=$2 arb=$3 log=$work/$1.log
+  if ! iverilog -g2012 -o "$work/$name.vvp" -s release_tb "$root/tests/equivalence/release_tb.v" \
+      "$arb" "$cases/ref_release_arb.v" "$root/rtl/rrm_skid_buf.v" "$root/rtl/rrm_dec_buf.v" \
+      "$root/rtl/rrm_clock_gate.v" "$root/tb/models/rrm_kit_cells.v" > "$work/$name.compile.log" 2>&1; then
+    echo "FAIL $name: compile"
+    cat "$work/$name.compile.log"
+    failed=$((failed + 1))
+    return
+  fi
+  timeout 900 vvp -n "$work/$name.vvp" +cycles=$((cycles / 5)) > "$log" 2>&1
+  if ! grep -qE '^(PASS|FAIL) release:' "$log"; then
+    echo "FAIL $name: the run ended without its result"
+    tail -5 "$log"
+    failed=$((failed + 1))
+  elif [ "$expect" = pass ] && grep -q '^PASS release:' "$log"; then
+    echo "PASS $name: $(grep '^PASS release:' "$log")"
+    passed=$((passed + 1))
+  elif [ "$expect" = fail ] && grep -q '^FAIL release:' "$log"; then
+    echo "PASS $name caught: $(grep '^FAIL release:' "$log")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (expected $expect)"
+    cat "$log"
+    failed=$((failed + 1))
+  fi
+}
+
+release release_rtl pass "$root/rtl/rrm_release_arb.v"
+sed 's/free_if_on = ~locked & port_space;/free_if_on = ~locked;/' "$root/rtl/rrm_release_arb.v" \
+  > "$work/bad_release_space.v"
+sed 's/\.clear      (~inst_on),/.clear      (1'"'"'b0),/' "$root/rtl/rrm_release_arb.v" > "$work/bad_release_clear.v"
+for bad in space clear; do
+  if cmp -s "$work/bad_release_$bad.v" "$root/rtl/rrm_release_arb.v"; then
+    echo "FAIL bad_release_$bad: the planted error did not apply"
+    failed=$((failed + 1))
+  fi
+  release bad_release_$bad fail "$work/bad_release_$bad.v"
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
