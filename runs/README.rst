@@ -73,6 +73,14 @@ top-groute-9b     rrm_top    e86c374    glob. rte  -86.2      -7750  -16.4    0 
 top-place-10      rrm_top    e86c374    placement  -36.7      -313.8 +43.6                  42,004
 top-cts-10        rrm_top    e86c374    clock tree -110.8            +2.8 FF        0       4,577 hold buffers
 top-groute-10     rrm_top    e86c374    glob. rte  -178.4            -12.9    37            first route, before repair
+top-synth-11      rrm_top    1e7ea4a    synthesis                                           34,031 + 8 partitions
+top-place-11      rrm_top    1e7ea4a    placement  -40.9      -5644  +42.2                  43,943
+top-cts-11a       rrm_top    1e7ea4a    clock tree -161.9            +7.1 FF                trunk swapped to SLVT
+top-synth-12      rrm_top    70b5c23    synthesis                                           33,394 + 8 partitions
+top-place-12      rrm_top    70b5c23    placement  -124.6     -72966 +37.5                  42,867
+top-cts-11b       rrm_top    2dc393c    clock tree -118.7            +5.5 FF                2,894 hold buffers
+top-cts-12        rrm_top    2dc393c    clock tree -109.3            +7.4 FF                2,918 hold buffers
+top-groute-12     rrm_top    5872be4    glob. rte  -168.5            -15.8 FF 39            first route, before repair
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build
@@ -112,3 +120,5 @@ Records:
 - ``top_pass8.rst``: the eighth pass of the top, its fixes by class and how far it ran.
 - ``top_pass9.rst``: the ninth pass: both levels rebuilt, the partition's hold trials, the
   global route diagnosis and the top's stages.
+- ``top_pass11.rst``: the eleventh to thirteenth passes: the clock gate enables, the register
+  clock's root clone, the clock network kept from repair, and the decoder port registers.
