@@ -95,9 +95,11 @@ The gate enables are no longer the class that limits the tree. Its worst paths a
   the twelfth pass's placement (above).
 - ``u_power_ctrl.iso_n_q`` to ``u_release_arb.g_collect[1].u_collect.data_0``, -103.0 ps, about
   30 endpoints below -77 ps: ``inst_on`` enters the arbiter's take terms, and the takes are the
-  collection buffers' pops, which now select the head entries' next word. The capturing gate
-  copy's registers clock at 660 ps, about 100 ps before the tree's mean, which the balance by
-  gate copies did not correct; the cause is not yet found.
+  collection buffers' pops, which now select the head entries' next word. The path crosses from
+  ``axi_aclk`` to ``clk``, whose trees share nothing behind their own pins, so the 5% derates
+  take their whole effect: the capturing register's clock arrives at 757.5 ps late and 660.0 ps
+  early at SS (a separate timing session on the stage's database), against 796.7 ps late at the
+  launching register.
 - ``scan_in[16]`` to ``u_axi_regs.bresp_q[1]/SI``, -73.2 ps: 450 um of wire from the pin to the
   first flop of the register clock's chain. In functional mode ``scan_en`` is held low, so the
   scan data pin captures nothing; the functional modes no longer check setup from the top's scan
@@ -120,5 +122,5 @@ Not done or not checked
 - The twelfth pass's global route and the thirteenth pass are recorded below as far as they ran.
 - The decoder port's ``dec_valid`` keeps its AND with the core reset behind the head register, so
   that the port closes on the same edge as before; it is not a register output.
-- The clock arrival of single gate copies (the collection buffer's ``u_icg_11`` above) can sit
-  about 100 ps from its group's balance; not explained yet.
+- A crossing between the two clocks pays the early and late derates on both trees in full, about
+  70 ps at SS; no path credit is taken back, because the trees part at the pins.
