@@ -551,41 +551,44 @@ puts [format "cts: register clock at %.1f ps, core clock at %.1f ps, %d delay bu
 
 # ROOT CLONES
 # The tree builder clones a tree's driver for a far cluster of its sinks and hangs the clone on
-# the driver's input net (top-cts-10: clone_1_axi_clk_root took the 128 increment table
-# registers, which so stood in front of the register clock's chain, 500 ps early at SS). Each
+# the driver's input net or further up the port's repeaters (top-cts-10: clone_1_axi_clk_root
+# took the 128 increment table registers, which so stood in front of the register clock's chain,
+# 500 ps early at SS; in the thirteenth pass it hung on a repeater of the port's wire). Each
 # clone of the register clock's root gets a chain of its own, from its registers' arrival to the
-# tree's, and hangs behind the register clock's chain like the root. The core clock's branches
-# are balanced by their own chains, so a clone there stops the stage.
-set axi_input [[$axi_root findITerm A] getNet]
-# Each other load of the root's input starts a branch (the clone, or the repeaters that the tree
-# builder put in front of it) that must end at clones of the root only.
-proc branch_clones {iterm} {
-  set clones {}
-  set insts [list [$iterm getInst]]
-  while {[llength $insts]} {
-    set insts [lassign $insts inst]
-    if {[string match clone_*_axi_clk_root [$inst getName]]} {
-      lappend clones $inst
-    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-      foreach load [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$load isInputSignal]} { lappend insts [$load getInst] }
-      }
-    } else {
-      error "cts: [$inst getName] stands between the register clock root's input and its clones"
+# tree's, and the register clock's chain goes in at the net where the root's and the clones'
+# paths from the port part, so that all of them stand behind it. The core clock's branches are
+# balanced by their own chains, so a clone there stops the stage.
+proc input_nets {inst} {
+  # The nets from an instance's input back to the clock port, through buffers.
+  set nets {}
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    if {![string match BUF* [[$source getMaster] getName]]} {
+      error "cts: [$source getName] drives the register clock in front of its root"
     }
+    set net [[$source findITerm A] getNet]
   }
-  return $clones
+  return $nets
 }
-set clone_heads {}
 set clones {}
-foreach iterm [$axi_input getITerms] {
-  if {![$iterm isInputSignal] || [$iterm getInst] eq $axi_root} continue
-  set branch [branch_clones $iterm]
-  if {![llength $branch]} {
-    error "cts: [[$iterm getInst] getName] on the register clock root's input leads to no clone of the root"
+foreach inst [$block getInsts] {
+  if {![string match clone_* [$inst getName]]} continue
+  if {![string match clone_*_axi_clk_root [$inst getName]]} {
+    error "cts: the tree builder cloned a driver of the core clock ([$inst getName]), which no chain balances"
   }
-  lappend clone_heads $iterm
-  lappend clones {*}$branch
+  lappend clones $inst
+}
+set parting [lindex [input_nets $axi_root] 0]
+foreach net [input_nets $axi_root] {
+  set shared 1
+  foreach clone $clones {
+    if {$net ni [input_nets $clone]} { set shared 0 }
+  }
+  if {$shared} { set parting $net; break }
 }
 foreach clone $clones {
   set clone_pins [register_clock_pins [[$clone findITerm Y] getNet]]
@@ -595,18 +598,15 @@ foreach clone $clones {
     [$clone getName] [llength $clone_pins] [expr {$clone_arrival * 1e12}] $clone_count]
   lengthen [$clone findITerm A] $clone_count [$clone getName]_delay
 }
-foreach inst [$block getInsts] {
-  if {[string match clone_* [$inst getName]] && $inst ni $clones} {
-    error "cts: the tree builder cloned a driver of the core clock ([$inst getName]), which no chain balances"
-  }
+set loads [lmap iterm [$parting getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+puts "cts: the register clock's chain goes in at [$parting getName], in front of [llength $loads] loads"
+set first [lindex $loads 0]
+lengthen $first $count axi_clk_delay
+set chain_end [$first getNet]
+foreach iterm [lrange $loads 1 end] {
+  $iterm disconnect
+  $iterm connect $chain_end
 }
-lengthen [$axi_root findITerm A] $count axi_clk_delay
-set axi_end [[$axi_root findITerm A] getNet]
-foreach head $clone_heads {
-  $head disconnect
-  $head connect $axi_end
-}
-
 legalize
 check_placement -verbose
 global_connect
