@@ -81,6 +81,9 @@ top-place-12      rrm_top    70b5c23    placement  -124.6     -72966 +37.5      
 top-cts-11b       rrm_top    2dc393c    clock tree -118.7            +5.5 FF                2,894 hold buffers
 top-cts-12        rrm_top    2dc393c    clock tree -109.3            +7.4 FF                2,918 hold buffers
 top-groute-12     rrm_top    5872be4    glob. rte  -168.5            -15.8 FF 39            first route, before repair
+top-synth-13      rrm_top    a102133    synthesis                                           33,914 + 8 partitions
+top-place-13      rrm_top    a102133    placement  -10.2      -38.5  +44.9                  43,180
+top-cts-13        rrm_top    11f2716    clock tree -72.9             +4.9 FF                2,597 hold buffers
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build

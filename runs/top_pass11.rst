@@ -114,12 +114,40 @@ clear while the instances are off, so a pop in that cycle changes nothing that i
 copy at 70b5c23 over 100,000 random cycles with the instances switched at random (557 abort words
 delivered, no difference) and catches two planted errors.
 
+It synthesized 33,914 cells (top-synth-13) and placed at -10.2 ps, -38.5 ps in total
+(top-place-13), the best placement of the top so far. Its clock tree stopped once more on the
+root clone check: the tree builder had hung the clone on a repeater of the port's wire, in front
+of the root's input net. The register clock's chain now goes in at the first net that the root
+and all its clones share (11f2716)::
+
+   cts: register clock at 321.0 ps, core clock at 760.2 ps, 17 delay buffers
+   cts: clone_1_axi_clk_root, a clone of the register clock root, drives 149 registers at 158.6 ps, 6 delay buffers
+   cts: the register clock's chain goes in at net21176, in front of 2 loads
+   cts, after repair: ss setup -72.9 ps, hold 9.6 ps
+   cts, after repair: ff setup 132.5 ps, hold 4.9 ps
+   cts, after repair: gate enables, ss setup -33.0 ps, 48 of 346 below zero
+
+The collection buffers' paths from ``iso_n_q`` are gone from the worst list. The worst paths of
+top-cts-13 at SS:
+
+- ``g_inst[0].inst_reset_n`` to ``u_merger_3/rst_n``, -72.9 ps, and to the other instances:
+  synthesis merged the eight equal instance reset registers into one, which drove all eight
+  resets (77 fF, 1.08 ns of slew at the pin), as it had merged the ``cg_force`` registers before
+  e86c374. The fourteenth pass keeps one for each instance (the commit after 11f2716).
+- ``dec_ready[1]`` to the decoder port's head register, -56.0 ps, and ``dec_ready[0]``,
+  -48.4 ps: the input's 120 um from the north pins and the buffer tree to 143 selects.
+- ``g_channel[11]`` entry data to the crossbar, -50.6 ps, and ``axi_araddr[5]`` to
+  ``u_axi_regs.rdata_q``, -35.4 ps.
+
+The thirteenth pass's global route was started on top-cts-13. The twelfth pass's was stopped in
+its setup repair after about 100 minutes (first route: 39 overflows, -168.5 ps before repair),
+once the thirteenth pass's tree had done better.
+
 Not done or not checked
 -----------------------
 
 - No detailed route, final database, GDS, whole sign-off run or own check of the top was made in
   these passes. The top's last whole run stays top-signoff-7.
-- The twelfth pass's global route and the thirteenth pass are recorded below as far as they ran.
 - The decoder port's ``dec_valid`` keeps its AND with the core reset behind the head register, so
   that the port closes on the same edge as before; it is not a register output.
 - A crossing between the two clocks pays the early and late derates on both trees in full, about

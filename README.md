@@ -61,9 +61,14 @@ each crossed an instance row three times. With M8 in the router's range at no ca
 chains moved to the spine, the stage's second route has no overflow, against 24,991 in
 top-groute-8 (top-groute-9b, `runs/top_pass9.rst`). The ninth pass's clock tree ends at -152.6 ps on
 clock gate enables behind the isolation register (top-cts-9), so its detailed route was not
-started. The tenth pass moves that register to the centre of its logic and takes the partition
-of merger-signoff-10; its tree ends at -110.8 ps (top-cts-10), still short of what detailed
-routing needs.
+started. The eleventh to thirteenth passes (`runs/top_pass11.rst`) take the causes that the
+tenth pass's tree showed: the collection buffers' gates opened on the pop, the register clock's
+root clone stood in front of its chain, timing repair swapped the clock trunk to SLVT, and the
+decoder ports left through a select. The thirteenth pass's tree ends at -72.9 ps at SS with 48 of
+346 gate enables below zero (top-cts-13, from -110.8 ps and 145 of 368 in top-cts-10), the
+register clock 32.9 ps from the core clock and skew across the hierarchy 3.3 ps; its global
+route was started. Its worst path is the instances' reset, whose eight registers synthesis had
+merged into one; the fourteenth pass keeps them apart.
 
 Closed:
 
@@ -71,7 +76,8 @@ Closed:
   (`doc/design_review.rst`), the power sequence (`doc/power_sequence.rst`), the UPF, and the
   integration notes (`doc/integration.rst`).
 - Murphi models of the slot protocol and the read-add-write pipeline (`make model`).
-- RTL of both levels, frozen at 959c6c6 with one later keep (e86c374), the reference model and self-checking benches; the lock,
+- RTL of both levels, frozen at 959c6c6 with later changes from reports (RTL freeze, below),
+  the reference model and self-checking benches; the lock,
   design, bench, coverage and mutant checks pass in CI at both levels. Mutant 31 of the partition
   survives the bench and `make mutant-proof` shows that it cannot be seen (below).
 - The partition: SIGNOFF PASS (merger-signoff-10). Its ECO repairs slew to 288 ps, 10% under
@@ -92,12 +98,11 @@ Open, with figures in `signoff/pending` and `runs/`:
   border, one tie cell per load, clock gates copied beside their registers, M7 open over the
   instances to the global router, input buffer chains moved into the spine), but no later pass
   has routed.
-- The top's clock tree leaves setup at -110.8 ps on clock gate enables (top-cts-10, from
-  -152.6 ps in top-cts-9): the release arbiter takes `inst_on`, an `axi_aclk` register, into the
-  collection buffers' gate enables combinationally across the spine. Moving the register to the
-  centre of its logic gained 47 ps; the rest needs an RTL change (a registered copy beside the
-  arbiter), which shifts the abort by a cycle and needs a review case. The decoder outputs miss
-  their budget at placement behind the reset synchronizer and the read pointer's select (T3).
+- The top's clock tree leaves setup at -72.9 ps at SS (top-cts-13): the merged instance reset
+  register (fixed in the fourteenth pass's RTL), `dec_ready` into the decoder port's head
+  registers (-56.0 ps), channel data into the crossbar (-50.6 ps) and AXI read addresses into the
+  read data register (-35.4 ps). `dec_valid` keeps its AND with the core reset behind the head
+  register.
 - The ninth pass's global route has no overflow after its repair and second route, with setup
   at -86.2 ps and a total of -7.75 ns at SS (top-groute-9b). The route stage needs the total
   within 1 ns, so no detailed route was started. The repair on global-route parasitics with an
@@ -142,7 +147,17 @@ register, which reads zero while empty; the slot allocator gives the power contr
 `slots_free` without the grant decode. Each buffer gives the same outputs in every cycle as the
 module that it replaces, so no latency, protocol or pipeline changes: `make equivalence`
 compares both buffers with copies of the previous modules over 500,000 random cycles (push,
-pop, clear and reset) and finds no difference, and it fails on each of two planted errors. `make function` and the four-state simulation pass on it.
+pop, clear and reset) and finds no difference, and it fails on each of two planted errors.
+`make function` and the four-state simulation pass on it.
+
+Three more came from the clock trees of the eleventh to thirteenth passes. In 70b5c23 the head
+registers of both buffers take the pop as their last select (top-place-11: `dec_ready[1]` at
+-40.9 ps). In a102133 the collection buffers' pops leave `inst_on` out, since the buffers clear
+while the instances are off (top-cts-12: `iso_n_q` to the collection buffers, -103.0 ps); `make
+equivalence` also compares the release arbiter with its earlier copy, with the instances switched
+at random, and catches two planted errors. In 89d1d1c a keep holds one instance reset register
+for each instance, which synthesis had merged (top-cts-13, -72.9 ps). None changes an output in
+any cycle; `make function` and the four-state simulation pass on each.
 
 ## Using the repository
 
