@@ -281,7 +281,11 @@ placed (``top-place-6``)         port buffers and repair buffers added          
 Synthesis removes flops that are never read or always equal another, such as the upper three
 slot bits of each channel entry, which the target decode leaves unread, so the flop column is a
 little under the RTL's widths. The instances' force registers are equal for all eight and were
-merged into one until a keep held one for each instance (run top-synth-9, 32,160 cells). Placement adds 7,633 cells, the port buffers and the buffers of slew and
+merged into one until a keep held one for each instance (run top-synth-9, 32,160 cells). The later
+buffer changes (the head entries' hold multiplexers on 1,536 bits, the decoder port buffers'
+head registers, and the collection buffers' pops without ``inst_on``) bring the top to 33,914
+cells at synthesis and 43,180 placed (runs top-synth-13 and top-place-13); the table above is
+the frozen RTL's. Placement adds 7,633 cells, the port buffers and the buffers of slew and
 timing repair. The seventh pass places 39,887 after stitching, with its chain-end buffers.
 
 The earlier 17,000 was an estimate without a split by unit. Against this count it fell short
