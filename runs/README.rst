@@ -84,6 +84,9 @@ top-groute-12     rrm_top    5872be4    glob. rte  -168.5            -15.8 FF 39
 top-synth-13      rrm_top    a102133    synthesis                                           33,914 + 8 partitions
 top-place-13      rrm_top    a102133    placement  -10.2      -38.5  +44.9                  43,180
 top-cts-13        rrm_top    11f2716    clock tree -72.9             +4.9 FF                2,597 hold buffers
+top-synth-14      rrm_top    89d1d1c    synthesis                                           33,978 + 8 partitions
+top-place-14      rrm_top    89d1d1c    placement  -8.8       -26.0  +53.6                  43,506
+top-cts-14        rrm_top    89d1d1c    clock tree -90.8             +7.6 FF                2,699 hold buffers
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build
