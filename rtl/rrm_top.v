@@ -401,10 +401,6 @@ module rrm_top (
       wire         inst_active;
 
       // INSTANCE RESET
-      // The eight reset registers are equal too, and synthesis merged them into one that drove
-      // all eight instances' resets (run top-cts-13: g_inst[0].inst_reset_n to u_merger_3/rst_n,
-      // 77 fF and -72.9 ps at SS): keep keeps one for each instance, as for cg_force below.
-      (* keep *)
       always @(posedge clk) begin
         if (!core_rst_n) begin
           inst_reset_n <= 1'b0;
