@@ -77,15 +77,15 @@ top-synth-11      rrm_top    1e7ea4a    synthesis                               
 top-place-11      rrm_top    1e7ea4a    placement  -40.9      -5644  +42.2                  43,943
 top-cts-11a       rrm_top    1e7ea4a    clock tree -161.9            +7.1 FF                trunk swapped to SLVT
 top-synth-12      rrm_top    70b5c23    synthesis                                           33,394 + 8 partitions
-top-place-12      rrm_top    70b5c23    placement  -124.6     -72966 +37.5                  42,867
+top-place-12      rrm_top    70b5c23    placement  -124.6     -73.0  +37.5                  42,867
 top-cts-11b       rrm_top    2dc393c    clock tree -118.7            +5.5 FF                2,894 hold buffers
 top-cts-12        rrm_top    2dc393c    clock tree -109.3            +7.4 FF                2,918 hold buffers
 top-groute-12     rrm_top    5872be4    glob. rte  -168.5            -15.8 FF 39            first route, before repair
 top-synth-13      rrm_top    a102133    synthesis                                           33,914 + 8 partitions
-top-place-13      rrm_top    a102133    placement  -10.2      -38.5  +44.9                  43,180
+top-place-13      rrm_top    a102133    placement  -10.2      -0.04  +44.9                  43,180
 top-cts-13        rrm_top    11f2716    clock tree -72.9             +4.9 FF                2,597 hold buffers
 top-synth-14      rrm_top    89d1d1c    synthesis                                           33,978 + 8 partitions
-top-place-14      rrm_top    89d1d1c    placement  -8.8       -26.0  +53.6                  43,506
+top-place-14      rrm_top    89d1d1c    placement  -8.8       -0.03  +53.6                  43,506
 top-cts-14        rrm_top    89d1d1c    clock tree -90.8             +7.6 FF                2,699 hold buffers
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 

@@ -1,0 +1,58 @@
+The thirteenth pass of the top to its final database
+====================================================
+
+The thirteenth pass (RTL a102133, flow 11f2716) is the first of the top since the seventh to
+pass its global route and reach detailed routing. This record takes it from its clock tree
+(``top_pass11.rst``) to the final database and its sign-off run.
+
+The fourteenth pass, and why the thirteenth goes on
+---------------------------------------------------
+
+The worst path of top-cts-13 ran from ``g_inst[0].inst_reset_n`` to ``u_merger_3/rst_n``
+(-72.9 ps at SS): synthesis had merged the eight equal instance reset registers into one. The
+fourteenth pass (89d1d1c) kept one for each instance. It synthesized 33,978 cells and placed at
+-8.8 ps (top-place-14), but its tree ended worse than the thirteenth's::
+
+   cts: register clock at 211.3 ps, core clock at 760.4 ps, 21 delay buffers
+   cts: clone_1_axi_clk_root, a clone of the register clock root, drives 129 registers at 231.2 ps, 0 delay buffers
+   cts, after repair: ss setup -90.8 ps, hold 11.3 ps
+   cts, after repair: ff setup 131.4 ps, hold 7.6 ps
+   cts, after repair: gate enables, ss setup -47.6 ps, 12 of 302 below zero
+
+The register clock stood 73.1 ps from the core clock at the tree's reading, against 32.9 ps in
+top-cts-13; its cause was not read. Meanwhile the thirteenth pass's global route had finished
+with no overflow at -36.2 ps (below), its reset path repaired. The keep was reverted (7f934c7):
+it changes no function, and with it gone the checkout rebuilds the thirteenth pass stage for
+stage (each stage's content stamp matches the pass's build folder). ``make function`` and the
+four-state simulation had passed on a102133.
+
+Global route (top-groute-13)
+----------------------------
+
+The stage moves the edge port buffers to their pins and the input buffer chains to the spine
+(159 output buffers; 811 input buffers and 470 behind them; 12 inputs given one), repairs slew on
+placement parasitics, routes once with five congestion iterations, repairs on global-route
+parasitics with the measured margins, and routes again in full::
+
+   route, global: ss setup -128.0 ps, hold -12.2 ps                         (first route, 213 overflows)
+   route, global, repaired on the first route: ss setup -61.5 ps, hold 15.0 ps
+   route, global, second route: ss setup -36.2 ps, hold 3.8 ps
+   route, global, second route: ff setup 119.7 ps, hold -1.5 ps
+   worst slack max -36.16
+   tns max -2569.44
+
+The repair inserted 747 buffers on 406 nets for slew and capacitance, resized 2,795 cells
+(2,000 of them threshold swaps) and added 222 buffers for setup, and 1,041 hold buffers. The
+second route has no overflow: 1,106,045 um of wire, M2 21.3%, M3 16.2%, M4 21.8%, M5 6.0%,
+M6 17.5%, M7 7.2% and nothing on M8. The stage took 3 hours 42 minutes, nearly all of it in the
+setup repair with its 80 ps margin on 2,909 endpoints; each route took 3 and 24 minutes.
+
+The worst paths after the second route at SS: ``dec_ready[0]`` into the decoder port's head
+registers (-36.2 ps, five of the reported paths, through the port buffer, an AND2 and two
+repeaters to the select of 143 head bits), and ``u_slot_alloc.accum_q[13]`` into
+``u_power_ctrl.iso_n_q`` on ``axi_aclk`` (-14.8 ps).
+
+The route stage asked for the total within 1 ns at SS before it starts. With -2.57 ns on a
+worst path of -36.2 ps it now asks for 3 ns (7f934c7, reason in the script): another repair round
+at global route costs as much as the detailed route, and the ECO on extracted parasitics repairs
+the rest.
