@@ -87,6 +87,8 @@ top-cts-13        rrm_top    11f2716    clock tree -72.9             +4.9 FF    
 top-synth-14      rrm_top    89d1d1c    synthesis                                           33,978 + 8 partitions
 top-place-14      rrm_top    89d1d1c    placement  -8.8       -0.03  +53.6                  43,506
 top-cts-14        rrm_top    89d1d1c    clock tree -90.8             +7.6 FF                2,699 hold buffers
+top-groute-13     rrm_top    11f2716    glob. rte  -36.2      -2.57  -1.5 FF  0             second route after repair; first 213
+top-route-13      rrm_top    7f934c7    route      -80.4      -4.39  -37.9    0     0       49,449, route alone, extracted
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build
@@ -128,3 +130,5 @@ Records:
   global route diagnosis and the top's stages.
 - ``top_pass11.rst``: the eleventh to thirteenth passes: the clock gate enables, the register
   clock's root clone, the clock network kept from repair, and the decoder port registers.
+- ``top_pass13.rst``: the thirteenth pass from its global route to the final database and its
+  sign-off run, and the fourteenth pass that was reverted.

@@ -56,3 +56,42 @@ The route stage asked for the total within 1 ns at SS before it starts. With -2.
 worst path of -36.2 ps it now asks for 3 ns (7f934c7, reason in the script): another repair round
 at global route costs as much as the detailed route, and the ECO on extracted parasitics repairs
 the rest.
+
+Detailed route (top-route-13)
+-----------------------------
+
+The route stage started at -36.2 ps and -2.57 ns at SS. The router converged in 51 minutes on
+12 threads (peak 25.8 GB)::
+
+   [INFO DRT-0199]   Number of violations = 28921.      (iteration 0)
+   [INFO DRT-0199]   Number of violations = 7253.
+   [INFO DRT-0199]   Number of violations = 6087.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   6_1_route: 0 router markers left
+   [INFO ANT-0002] Found 0 net violations.
+
+988,844 um of wire after the first iteration (M2 236,648, M3 231,832, M4 240,276, M5 59,550,
+M6 130,019, M7 90,517 um), 733,046 vias; 1,189,529 filler cells; 73% of the core's standard-cell
+area used.
+
+Extraction and the route alone
+------------------------------
+
+The extracted route gives, at the ECO's first reading and in the route-only final database
+(``TOP_FINAL_FROM=route``)::
+
+   final: ss setup -80.4 ps, hold -37.9 ps
+   final: ff setup 104.3 ps, hold -37.2 ps
+   worst slack max -80.42
+   tns max -4388.57
+
+Setup lost 44.2 ps between the global route's estimate and extraction (-36.2 to -80.4 ps), against
+81 ps in the seventh pass (top-corr-7), and hold at FF went from -1.5 to -37.2 ps. The worst
+setup paths of the route alone, from the final stage's report: ``ch_valid[15]`` into its
+channel's clock gates (``u_gate_0.u_icg_5``, -80.4 ps; ``u_icg_6``, -58.3 ps), the channel read
+pointers and valid bits into the crossbar grants (``g_channel[3]...read_ptr`` to
+``u_xbar.g_inst[2].grant_pass[3]``, -68.9 ps), and ``u_slot_alloc.accum_q[13]`` into
+``u_power_ctrl.timer_q`` on ``axi_aclk`` (-35.7 ps); ``dec_ready[1]`` into the decoder port's head
+registers is at -0.7 ps. Slew: the worst pins are the
+inputs of hold buffers and repeaters on long wires (``hold23152/A`` at 728.4 ps against 320).
