@@ -95,3 +95,58 @@ pointers and valid bits into the crossbar grants (``g_channel[3]...read_ptr`` to
 ``u_power_ctrl.timer_q`` on ``axi_aclk`` (-35.7 ps); ``dec_ready[1]`` into the decoder port's head
 registers is at -0.7 ps. Slew: the worst pins are the
 inputs of hold buffers and repeaters on long wires (``hold23152/A`` at 728.4 ps against 320).
+
+ECO on the extracted route (top-eco-13a)
+----------------------------------------
+
+The ECO stage reads the routed database with its extracted parasitics, gives each tie load its
+own tie cell (2 added), repairs slew with a 10% margin, then setup and hold, legalizes the new
+and resized cells with every other cell locked, and routes again the nets whose pins changed::
+
+   eco, routed: ss setup -80.4 ps, hold -37.9 ps
+   eco, routed: ff setup 104.3 ps, hold -37.2 ps
+   [INFO RSZ-0038] Inserted 364 buffers in 402 nets.
+   eco, slew repaired: ss setup -66.0 ps, hold -37.9 ps
+   [INFO RSZ-0051] Resized 125 instances: 27 up, 0 up match, 0 down, 98 VT
+   [INFO RSZ-0032] Inserted 111 hold buffers.
+   eco, after repair: ss setup -11.1 ps, hold 13.4 ps
+   eco, after repair: ff setup 104.3 ps, hold 5.0 ps
+   eco: 1450 nets to route again
+   [INFO DRT-0199]   Number of violations = 14243.
+   [INFO DRT-0199]   Number of violations = 1083.
+   [INFO DRT-0199]   Number of violations = 627.
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 0.
+   6_2_eco: 0 router markers left
+
+It is the first ECO on a routed top that converged: 34 minutes of detailed routing on 12 threads
+(peak 30.4 GB), against top-eco-6's 2,244 markers and top-eco-6b's 2,430 nets, which were both
+stopped. The figures after repair mix extracted wires with estimates for the changed nets. The
+final stage's extraction of this ECO read far worse::
+
+   final: ss setup -273.5 ps, hold -17.0 ps
+   final: ff setup -24.2 ps, hold -27.4 ps
+   tns max -13554.99
+
+The worst setup paths all start at ``ch_slot[19]``: hold repair had put ``hold27053``
+(BUFx2_ASAP7_75t_R) at the pin, at (256.1, 7.6) um in the south border, and it drove the 116 um
+wire to the input's buffer ``wire20970`` at the spine's edge (255.4, 123.9 um): 62.1 fF, 505.4 ps
+of slew, 546.0 ps in the next stage. The global route stage had moved such chains into the spine;
+the ECO had no such step. At FF, hold at ``ch_valid[7]`` into its channel's write pointer read
+-27.4 ps, against +5.0 ps in the ECO after repair: one BUFx2 went in (+11.5 ps on ``ch_valid[5]``)
+where 37 ps were missing. The cause of that gap was not found. The sign-off run on this final was
+stopped, and the ECO changed (next section).
+
+The second ECO (top-eco-13b)
+----------------------------
+
+Three changes, each from the first ECO's final:
+
+- The edge inputs' nets, from the pin to the first buffer, are kept from timing repair
+  (``setDoNotTouch`` on 823 nets, cleared after repair), so that no buffer goes in at a pin.
+- Each new hold buffer on an edge input's chain that still stands in the border moves to the
+  spine's edge above its pin before legalization, as the global route stage does. A first try of
+  this step also moved the repeaters that slew repair had put along the ports' wires (548 cells,
+  3,170 nets to route again); it was stopped before its route, and the step now takes hold buffers
+  only.
+- Hold is repaired with 15 ps to spare instead of 5, for the gap of up to 32 ps seen at FF.

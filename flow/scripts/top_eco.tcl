@@ -71,8 +71,69 @@ buffer_scan_enable {repair_design -slew_margin 10}
 report_corner_slacks "eco, slew repaired"
 
 # REPAIR
+# The edge inputs' nets, from the pin in the border to the first buffer at the spine's edge, are
+# kept from timing repair, so that no buffer goes in at the pin (below). Hold is repaired with
+# 15 ps to spare: in run top-eco-13, with 5, the ECO read +5.0 ps at FF after its repair and the
+# final stage's extraction -27.4 ps (ch_valid[7] to its channel's write pointer, one BUFx2 added
+# where 37 ps were missing).
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(ch_|slot_|dec_)} [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend port_nets $net
+}
+puts "eco: [llength $port_nets] edge input nets kept from timing repair"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 10 -skip_pin_swap -skip_gate_cloning
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
+report_corner_slacks "eco, after timing repair"
+
+# NEW BUFFERS AT THE EDGE INPUTS
+# Hold repair puts its buffers at the driver, and at an edge input the driver is the pin in the
+# border. In run top-eco-13 a BUFx2 at ch_slot[19]'s pin then drove the 116 um wire to the input's
+# buffer at the spine's edge: 62.1 fF, 505 ps of slew and -273.5 ps at SS after the ECO's route,
+# from -80.4 ps before it. As in the global route stage, each new hold buffer of an edge input's
+# chain that stands in the border goes to the spine's edge above its pin, so that the driver
+# before it takes the wire across the instance row. The repeaters that slew repair put on a port's
+# wire stay where they are: they stand along the wire on purpose.
+set instance_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend instance_edges [[$inst getBBox] yMin] [[$inst getBBox] yMax] }
+}
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set south_top [tcl::mathfunc::min {*}[lmap {low high} $instance_edges {set high}]]
+set north_bottom [tcl::mathfunc::max {*}[lmap {low high} $instance_edges {set low}]]
+set spine_low [expr {$south_top + [ord::microns_to_dbu 2]}]
+set spine_high [expr {$north_bottom - [ord::microns_to_dbu 2] - $row_height}]
+set edge_moved 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(ch_|slot_|dec_)} [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set south [expr {[$pin yMin] < ([$core yMin] + [$core yMax]) / 2}]
+  set y [expr {$south ? $spine_low : $spine_high}]
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set load [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$load getMaster] getName]]} break
+    lassign [$load getLocation] bx by
+    set in_border [expr {$south ? $by < $south_top : $by > $north_bottom}]
+    if {![dict exists $masters [$load getName]] && [string match hold* [$load getName]] && $in_border} {
+      $load setLocation [expr {$x - [[$load getMaster] getWidth] / 2}] $y
+      incr edge_moved
+    }
+    set net [[$load findITerm Y] getNet]
+  }
+}
+puts "eco: $edge_moved new hold buffers of edge inputs moved from the border to the spine"
+report_corner_slacks "eco, edge input buffers moved"
 
 # Cells that the ECO neither added nor resized are locked while the new ones are legalised. In
 # run top-eco-6 the legaliser moved their neighbours as well, 1,957 nets had to be routed again
