@@ -150,3 +150,36 @@ Three changes, each from the first ECO's final:
   3,170 nets to route again); it was stopped before its route, and the step now takes hold buffers
   only.
 - Hold is repaired with 15 ps to spare instead of 5, for the gap of up to 32 ps seen at FF.
+
+The second ECO gave 480 hold buffers (1,358 endpoints below the 15 ps margin), moved 266 of
+them from the border to the spine, and routed 3,170 nets again to no marker (16,867, 1,638,
+1,016, 72, ..., 3 and 0 violations). Its final read worse again::
+
+   final: ss setup -687.1 ps, hold -21.1 ps
+   final: ff setup -304.3 ps, hold -17.6 ps
+   tns max -55876.51
+
+The worst path, ``ch_pass[16]`` into ``g_channel[4]``'s entries at -687.1 ps, runs pin (253.9,
+0.0) to ``hold26160`` at (253.6, 7.6) in the border, to ``hold27618`` at (253.7, 124.7) in the
+spine, back to ``wire26678`` at (253.6, 7.3) in the border and up again to ``hold22191`` at
+(253.3, 123.9): two BUFx2 cells each drove the 116 um across the instance row (46.8 and 51.3 fF,
+388 and 431 ps of slew). ``hold26160`` came from the global route stage's own hold repair, which
+runs after that stage moves the chains and so puts its buffers at the pins; ``wire26678`` is a
+repeater that the ECO's slew repair put on the port's wire; the move took the new hold buffer
+between them into the spine. The chain was walked from the pin, but moving single cells of it
+cannot mend a chain whose other cells stay in the border. Keeping the pin nets from timing repair
+did not keep ``hold26160``'s kind away either, since it was already there.
+
+The route alone is therefore the final database of this pass: the sign-off and release runs,
+the own checks and the hand-off below are on the route-only final (``TOP_FINAL_FROM=route``),
+whose figures the ECOs did not better.
+
+What the next pass needs, from these three runs:
+
+- The global route stage moves the edge input chains before its repair, so the 1,041 hold
+  buffers of its repair stand at the pins again. The move must come after the repair (and the
+  second route), or the pin nets must be kept from repair there too.
+- An ECO on this design must treat an edge input's chain as a whole: every cell of it between
+  the pin and the spine's edge goes to the spine, or none moves.
+- The ECO's hold figures after repair were up to 32 ps better than its final's extraction at FF
+  on channel inputs (top-eco-13a); the cause was not found.

@@ -155,9 +155,11 @@ registers of both buffers take the pop as their last select (top-place-11: `dec_
 -40.9 ps). In a102133 the collection buffers' pops leave `inst_on` out, since the buffers clear
 while the instances are off (top-cts-12: `iso_n_q` to the collection buffers, -103.0 ps); `make
 equivalence` also compares the release arbiter with its earlier copy, with the instances switched
-at random, and catches two planted errors. In 89d1d1c a keep holds one instance reset register
-for each instance, which synthesis had merged (top-cts-13, -72.9 ps). None changes an output in
-any cycle; `make function` and the four-state simulation pass on each.
+at random, and catches two planted errors. In 89d1d1c a keep held one instance reset register
+for each instance, which synthesis had merged (top-cts-13, -72.9 ps); 7f934c7 reverted it, since
+its pass came out of the tree worse (top-cts-14, -90.8 ps) while the thirteenth pass's global route
+had repaired the reset path (top-groute-13). None changes an output in any cycle; `make function`
+and the four-state simulation pass on each, and on the reverted RTL.
 
 ## Using the repository
 
