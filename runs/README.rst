@@ -89,7 +89,7 @@ top-place-14      rrm_top    89d1d1c    placement  -8.8       -0.03  +53.6      
 top-cts-14        rrm_top    89d1d1c    clock tree -90.8             +7.6 FF                2,699 hold buffers
 top-groute-13     rrm_top    11f2716    glob. rte  -36.2      -2.57  -1.5 FF  0             second route after repair; first 213
 top-route-13      rrm_top    7f934c7    route      -80.4      -4.39  -37.9    0     0       49,449, route alone, extracted
-top-eco-13a       rrm_top    75bccb7~1  ECO        -273.5     -13.6  -27.4 FF 0     0       0 markers; hold buffer at a pin, not kept
+top-eco-13a       rrm_top    7e8815d    ECO        -273.5     -13.6  -27.4 FF 0     0       0 markers; hold buffer at a pin, not kept
 top-eco-13b       rrm_top    75bccb7    ECO        -687.1     -55.9  -21.1    0     0       0 markers; chain split, not kept
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
