@@ -91,6 +91,7 @@ top-groute-13     rrm_top    11f2716    glob. rte  -36.2      -2.57  -1.5 FF  0 
 top-route-13      rrm_top    7f934c7    route      -80.4      -4.39  -37.9    0     0       49,449, route alone, extracted
 top-eco-13a       rrm_top    7e8815d    ECO        -273.5     -13.6  -27.4 FF 0     0       0 markers; hold buffer at a pin, not kept
 top-eco-13b       rrm_top    75bccb7    ECO        -687.1     -55.9  -21.1    0     0       0 markers; chain split, not kept
+top-signoff-13    rrm_top    7f934c7    sign-off   -102.9     -5.80  -23.0 FF 0     0       49,449, route alone, FAIL
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build

@@ -183,3 +183,57 @@ What the next pass needs, from these three runs:
   the pin and the spine's edge goes to the spine, or none moves.
 - The ECO's hold figures after repair were up to 32 ps better than its final's extraction at FF
   on channel inputs (top-eco-13a); the cause was not found.
+
+Sign-off run on the route alone (top-signoff-13)
+------------------------------------------------
+
+``signoff run signoff/rrm_top.toml -j 10 --record`` on the route-only final, 5,366 s::
+
+   FAIL  electrical   10 of 20 items passed
+   FAIL  slack        34 of 46 items passed
+   FAIL  clocks       21 of 24 items passed
+   FAIL  constrained  24 of 26 items passed
+   FAIL  ir           3 of 4 items passed
+   SIGNOFF FAIL rrm_top (not signed off): 24 passed; failed: ir, slack, clocks, electrical, constrained
+
+- Setup: -100.5 ps at 299 of 14,920 endpoints in func at SS (``ch_valid[15]`` to
+  ``g_channel[15].u_channel.u_entries.u_gate_0.u_icg_5/ENA``), -102.9 ps at 306 in func_off.
+- Hold: -19.7 ps at SS at 2 endpoints (``ch_data[255]`` into ``g_channel[7]``'s entries),
+  -23.0 ps at FF at 218 (``ch_valid[5]`` into ``g_channel[5]``'s write pointer).
+- Outputs: met. The pending row from top-signoff-7 (-59.3 ps at 38 outputs) failed only as
+  "nothing fails under the pending row", and so did the capacitance row and the ``VDD`` drop row.
+- Slew: 477 pins over 320 ps at SS, 254 at TT, 223 at FF; worst ``hold23152/A`` at 728.4 ps.
+- Clock slew: 168.0 ps against 60 ps at TT only, at 150 of 7,059 clock pins
+  (``u_power_ctrl.clocks_q/CLK`` first). New in this pass; cause not read.
+- Crossings: no bound on clk to axi_aclk paths into ``u_power_ctrl.iso_n_q/SI`` in func and
+  func_off: the scan chain puts that register behind a core clock register. New in this pass.
+- IR at peak: ``VDD`` 1.229% (8.6 mV at ``hold25675``), ``VDD_SW`` 1.819% (12.7 mV at
+  ``u_merger_6``), ``VSS`` 1.394% (9.76 mV at ``u_merger_7``), each under the top's 2.1%. The
+  ``VDD`` drop was 5.33% in top-signoff-7, at the channel pin buffers packed in the south
+  border; the edge inputs' buffers now stand at the spine's edge.
+- Passed: lock, size, structure, bench, design, equiv, coverage, gatesim, placement, mutants,
+  rtl, lvs, grid, parasitics, corners, drc, crossings, exceptions, sdc, macros, power, routing,
+  levels, goals. The run wrote its figures to ``runs/signoff.csv`` (setup -0.102934 ns, hold
+  -0.02301 ns, 399.0 mW, 988,588 um of wire, 33,906 cells at synthesis).
+
+signoff/pending now carries each top miss of this run with its cause and attempts; the rows of
+top-signoff-7 that no longer fail are gone. This pending list has not been through a whole run:
+the verdict above was read against the old list.
+
+Own checks on this final (``TOP_FINAL_FROM=route``):
+
+- Flat timing, every mode at SS and FF: fails. func SS setup -68.9 ps at 349 endpoints, hold
+  -54.6 ps at 226; func FF hold -36.7 ps at 361; func_off SS setup -102.9 ps at 306, hold
+  -20.3 ps at 2, FF hold -22.9 ps at 217; scan_shift hold as in func. 0 unconstrained endpoints;
+  45,776 held by case analysis in func_off.
+- Its bad cases fail as they must. The clockless-register case had named the seventh pass's next
+  scan input (``timer_q[1]/SI``); the thirteenth pass's stitching puts
+  ``u_axi_regs.down_timeout_q[3]/SI`` there, so the case now asks for a scan input pin as the
+  one unconstrained endpoint, whichever it is.
+- Idle power: total 5.31% (7.29 of 137.15 mW), partition 6.03%, both pass; the top alone 28.27%
+  (7.05 of 24.92 mW) fails its own ratio. SLVT share: top 11.5%, partition 4.4%, total 5.8%, pass.
+- Clamps on the final netlist and DEF: 144 of 144 outputs of each instance reach their clamp by
+  wire alone, and its spoilt copies fail (the test script: 4 passed, 0 failed). Four-state simulation of the final netlists: 16 of 16,
+  and the broken copies fail. Scan shift simulation of the top's final netlist: all twenty chains
+  pass (1,612 to 2,260 flops), the broken copy fails; the partition's also passes.
+- ``make handoff HANDOFF_RUN=top-signoff-13``: 24 files and the manifest, PASS (225 s).

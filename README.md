@@ -11,7 +11,7 @@ isolation clamps, on the always-on rail `VDD`. Eight copies of the hardened part
 (`u_merger_0` to `u_merger_7`) sit on the switched rail `VDD_SW`, each with two codeword slots in
 eight 256x64 SRAMs and a read-add-write pipeline that takes one beat per cycle.
 
-![The final top: eight partitions in two rows, the top's logic in the spine and borders (run top-signoff-7)](runs/top_layout.png)
+![The final top: eight partitions in two rows, the top's logic in the spine and borders, M7 over the middle instances (run top-signoff-13, the route-only final of the thirteenth pass)](runs/top_layout.png)
 
 ## Targets and results
 
@@ -22,15 +22,15 @@ from `make function`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.0 GHz in func and scan_shift at SS, TT, FF | setup +5.1 ps at SS, hold +12.3 ps at FF; SIGNOFF PASS | merger-signoff-10 |
-| Core clock, top | 1.0 GHz in func, func_off, scan_shift at SS, TT, FF | setup -91.0 ps at SS, hold -36.7 ps at SS and -0.6 ps at FF; SIGNOFF FAIL | top-signoff-7 |
-| Flat timing across the hierarchy | met at SS and FF in every mode | setup -91.9 ps, hold -66.7 ps at SS in func; func_off 0 unconstrained, 45,776 endpoints held by case analysis | own checks on top-signoff-7 |
+| Core clock, top | 1.0 GHz in func, func_off, scan_shift at SS, TT, FF | setup -100.5 ps at SS in func (299 endpoints), -102.9 ps in func_off; hold -19.7 ps at SS (2 endpoints) and -23.0 ps at FF (218); outputs met; SIGNOFF FAIL | top-signoff-13 |
+| Flat timing across the hierarchy | met at SS and FF in every mode | func: setup -68.9 ps and hold -54.6 ps at SS, hold -36.7 ps at FF; func_off: setup -102.9 ps at SS, hold -22.9 ps at FF; 0 unconstrained, 45,776 endpoints held by case analysis in func_off | own checks on top-signoff-13 |
 | Throughput | 1,000 beats per kilocycle per instance | 1,000 (partition workload), 1,000 (top workload, 8 instances) | bench, 959c6c6 |
 | Latency, last beat to decoder | at most 12 cycles | 10 (worst of N = 1, 2, 3, 4, 5, 512) | bench `+test=latency`, 959c6c6 |
 | Instance utilization | 54% | 53.7% placed, 57.0% after the clock tree, routing and ECO (the ECO's hold buffers for 25 ps of margin) | merger-place-5, merger-signoff-10 |
 | Outline | top at most 195,000 um2, partition at most 15,900 um2, 2:1, channels at most 12 um | 622.352 x 311.560 um = 193,900 um2 (1.998), channels 11.964 um; partition 141.588 x 111.780 um = 15,826.7 um2 | top-place-5, merger-signoff-10 |
-| Cells | about 169,000 placed (8 x 19,000 + 17,000) | 8 x 19,227 + 39,826 = 193,642 placed; the top's own derived size is 39,800 (`doc/plan.rst`) | merger-place-5, top-place-6 |
-| SLVT | at most 25% of cells | partition 4.9%, top 4.7%, total 4.9% (final netlists) | merger-closure-5, top-signoff-7 |
-| Idle standard-cell power | at most 15% of full load | total 4.24% (5.58 of 131.68 mW); partition 6.13%; top alone 24.87% | own checks on merger-closure-5, top-signoff-7 |
+| Cells | about 169,000 placed (8 x 19,000 + 17,000) | 8 x 19,227 + 43,180 = 196,996 placed; the top's final netlist has 49,449; the top's size is 33,914 cells at synthesis and 43,180 placed (`doc/plan.rst`) | merger-place-5, top-place-13, top-route-13 |
+| SLVT | at most 25% of cells | partition 4.4%, top 11.5%, total 5.8% (final netlists) | own checks on merger-signoff-10, top-signoff-13 |
+| Idle standard-cell power | at most 15% of full load | total 5.31% (7.29 of 137.15 mW); partition 6.03%; top alone 28.27% | own checks on merger-signoff-10, top-signoff-13 |
 | Partition power, peak workload | (input to the top's IR) | 47.5 mW, 35.0 mW of it in the 8 SRAMs | merger-signoff-10 |
 
 Static IR drop per rail, from the sign-off runs' analysis at the peak workload. The requirement
@@ -40,9 +40,9 @@ drop times 1.25.
 
 | Rail | Partition at peak | Top at peak | Total at peak | Total at 1.25 x peak | Limit | Run |
 |---|---|---|---|---|---|---|
-| `VDD` | (not on the partition) | 5.33% | 5.33% | 6.67% | 3% | top-signoff-7 |
-| `VDD_SW` | 0.18% | 1.81% | 1.99% | 2.49% | 3% | merger-signoff-10, top-signoff-7 |
-| `VSS` | 0.21% | 1.61% | 1.82% | 2.27% | 3% | merger-signoff-10, top-signoff-7 |
+| `VDD` | (not on the partition) | 1.23% | 1.23% | 1.54% | 3% | top-signoff-13 |
+| `VDD_SW` | 0.18% | 1.82% | 2.00% | 2.50% | 3% | merger-signoff-10, top-signoff-13 |
+| `VSS` | 0.21% | 1.39% | 1.60% | 2.00% | 3% | merger-signoff-10, top-signoff-13 |
 
 ## Status
 
@@ -52,23 +52,18 @@ PASS). Its ECO now repairs hold with 25 ps to spare, since flat timing reads hol
 instance 4 to 6 ps worse than the partition alone (merger-closure-9: hold +12.3 ps at FF, setup
 +5.1 ps; whole run merger-signoff-10, below).
 
-The top is not signed off. Its last whole run is still top-signoff-7 (SIGNOFF FAIL with setup,
-hold, slew and `VDD` drop open), and its seventh-pass databases were not kept. The ninth pass
-found the cause of the eighth pass's congestion: with M7 the top of its range, the global router
-gave M7 no capacity over the instances, and the nets from the edge pins to their buffers at the
-spine's edge found no channel; hold repair had also left the input buffer chains at the pins, so
-each crossed an instance row three times. With M8 in the router's range at no capacity and the
-chains moved to the spine, the stage's second route has no overflow, against 24,991 in
-top-groute-8 (top-groute-9b, `runs/top_pass9.rst`). The ninth pass's clock tree ends at -152.6 ps on
-clock gate enables behind the isolation register (top-cts-9), so its detailed route was not
-started. The eleventh to thirteenth passes (`runs/top_pass11.rst`) take the causes that the
-tenth pass's tree showed: the collection buffers' gates opened on the pop, the register clock's
-root clone stood in front of its chain, timing repair swapped the clock trunk to SLVT, and the
-decoder ports left through a select. The thirteenth pass's tree ends at -72.9 ps at SS with 48 of
-346 gate enables below zero (top-cts-13, from -110.8 ps and 145 of 368 in top-cts-10), the
-register clock 32.9 ps from the core clock and skew across the hierarchy 3.3 ps; its global
-route was started. Its worst path is the instances' reset, whose eight registers synthesis had
-merged into one; the fourteenth pass keeps them apart.
+The top is not signed off. Its last whole run is top-signoff-13, on the route-only final of
+the thirteenth pass (`runs/top_pass13.rst`): SIGNOFF FAIL on setup, hold and slew, with the
+outputs, capacitance, IR drop, routing, DRC and LVS passing; the clock slew at TT and one scan
+path between the clocks fail as well. The `VDD` drop fell from 5.33% (top-signoff-7) to 1.23%, with
+the edge inputs' buffers moved out of the south border. That pass is the first
+since the seventh to route: its global route ended with no overflow at -36.2 ps (top-groute-13),
+its detailed route is clean (top-route-13), and the extraction reads -80.4 ps in the flow and
+-100.5 ps in the sign-off run. Two ECOs on the extracted route both routed clean, but both left
+hold buffers in the south border driving the wire across the instance row, at -273.5 and
+-687.1 ps (top-eco-13a, top-eco-13b), so the final is the route alone. The passes between the
+seventh and the thirteenth are in `runs/top_pass8.rst`, `runs/top_pass9.rst` and
+`runs/top_pass11.rst`.
 
 Closed:
 
@@ -78,42 +73,21 @@ Closed:
 - Murphi models of the slot protocol and the read-add-write pipeline (`make model`).
 - RTL of both levels, frozen at 959c6c6 with later changes from reports (RTL freeze, below),
   the reference model and self-checking benches; the lock,
-  design, bench, coverage and mutant checks pass in CI at both levels. Mutant 31 of the partition
-  survives the bench and `make mutant-proof` shows that it cannot be seen (below).
-- The partition: SIGNOFF PASS (merger-signoff-10). Its ECO repairs slew to 288 ps, 10% under
-  the limit, repairs setup with 10 ps and hold with 25 ps to spare, and repairs slew once more
-  after the hold buffers.
-- Our own checks, each seen to fail on a bad input: floorplan and scan checks of each level, the
-  clamp check on the final netlist and its placement, the four-state simulation on the RTL and on
-  the final netlists, the scan shift simulations of both levels, flat timing (endpoints held by
-  case analysis counted apart with their case), idle power and the SLVT share
-  (`runs/own_checks.rst`).
-- `make handoff` builds the hand-off views of both levels with a manifest.
+  design, bench, coverage and mutant checks pass in CI at both levels. Open, with figures in `signoff/pending` and `runs/`:
 
-Open, with figures in `signoff/pending` and `runs/`:
-
-- The top misses in top-signoff-7: setup -91.0 ps (273 endpoints) and -59.3 ps at the outputs,
-  hold -36.7 ps at SS and -0.6 ps at FF, 1,280 pins over the slew limit and `VDD` drop 5.33%.
-  Their causes were found, and the later passes carry the fixes (pin buffers out of the south
-  border, one tie cell per load, clock gates copied beside their registers, M7 open over the
-  instances to the global router, input buffer chains moved into the spine), but no later pass
-  has routed.
-- The top's clock tree leaves setup at -72.9 ps at SS (top-cts-13): the merged instance reset
-  register (fixed in the fourteenth pass's RTL), `dec_ready` into the decoder port's head
-  registers (-56.0 ps), channel data into the crossbar (-50.6 ps) and AXI read addresses into the
-  read data register (-35.4 ps). `dec_valid` keeps its AND with the core reset behind the head
-  register.
-- The ninth pass's global route has no overflow after its repair and second route, with setup
-  at -86.2 ps and a total of -7.75 ns at SS (top-groute-9b). The route stage needs the total
-  within 1 ns, so no detailed route was started. The repair on global-route parasitics with an
-  80 ps margin took about 100 minutes.
-- The clamp check fails on the seventh pass's final netlist: 591 buffers on 449 instance outputs
-  ahead of their clamps. The eighth pass keeps those nets from repair and places each clamp at its
-  pin (the stitched netlist passes).
-- The top alone draws 24.87% of its full load when idle; the design's total is 4.24%.
-- The cell count is off the estimate: 193,642 placed cells against about 169,000, the top alone
-  39,826 against 17,000 (42,004 in top-place-10). `doc/plan.rst` derives the top's size by unit
-  (32,193 cells at synthesis, 32,160 in top-synth-9). Nothing was padded or cut.
+- The top misses in top-signoff-13: setup -100.5 ps at SS (299 endpoints; channel valid inputs
+  into their clock gates, channel read pointers into the crossbar grants), hold -19.7 ps at SS
+  and -23.0 ps at FF (218 endpoints, edge inputs into the channel registers), and 477 pins over
+  the slew limit at SS (hold buffers and repeaters on the edge input chains). The outputs, which
+  missed by 59.3 ps in top-signoff-7, now pass, and no driver is over its capacitance limit.
+- The next pass needs the global route stage to move the edge input chains after its hold repair
+  rather than before it, and an ECO that moves an edge input's chain as a whole; both ECOs of the
+  thirteenth pass failed on exactly that (`runs/top_pass13.rst`).
+- Flat timing fails with the top's own misses (func SS setup -68.9 ps, hold -54.6 ps; FF hold
+  -36.7 ps).
+- The top alone draws 28.27% of its full load when idle; the design's total is 5.31%.
+- The cell count is off the estimate: 196,996 placed cells against about 169,000, the top alone
+  43,180 against 17,000 (`doc/plan.rst` derives it by unit). Nothing was padded or cut.
 
 Mutant 31 of the partition (`store_count_next[0]` stuck at 0 in the ingress buffer's held count)
 survives the bench. `make mutant-proof` runs a Yosys induction of the true and the mutated
