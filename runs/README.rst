@@ -135,3 +135,4 @@ Records:
   clock's root clone, the clock network kept from repair, and the decoder port registers.
 - ``top_pass13.rst``: the thirteenth pass from its global route to the final database and its
   sign-off run, and the fourteenth pass that was reverted.
+- ``release_1_0.rst``: release 1.0, its verdicts, figures and what was not done.

@@ -46,6 +46,12 @@ drop times 1.25.
 
 ## Status
 
+Release 1.0 is the commit titled "Release 1.0", recorded in `runs/release_1_0.rst`: the partition
+signed off (SIGNOFF PASS in its release run) and the top not signed off, handed over from its
+best routed database, the route-only final of the thirteenth pass. The figures in this README
+come from that commit's build folder (partition merger-signoff-10, top top-signoff-13). The
+release was not rebuilt from an empty build folder; the record says what was and was not run.
+
 The partition is signed off. The ninth pass rebuilt it from an empty build folder and repeated
 merger-signoff-8 exactly (merger-signoff-9: setup +6.2 ps at SS, hold +3.2 ps at FF, SIGNOFF
 PASS). Its ECO now repairs hold with 25 ps to spare, since flat timing reads hold inside an
