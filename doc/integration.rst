@@ -8,9 +8,10 @@ the switched rail ``VDD_SW``, which a package switch outside the block drives. T
 registers and transfer rules are given in the interface specification, and the power controller's
 sequences in the power sequencing note. These notes give what chip integration needs around them.
 
-The block is not signed off yet. Every figure below names the run of the run table that gave it,
-mostly the seventh pass of the top (``top-route-7``, signed in ``top-signoff-7``) on the partition
-of ``merger-closure-5``. The figures will be updated at release.
+The block is not signed off. Every figure below names the run of the run table that gave it.
+The release database is the route-only final of the thirteenth pass (``top-route-13``, signed in
+``top-signoff-13``) on the partition of ``merger-signoff-10``; figures from the seventh pass
+(``top-signoff-7``) are named as such where they were not measured again.
 
 Outline and pins
 ----------------
@@ -71,9 +72,9 @@ with each partition counted at its own peak workload of 47.3 mW (``merger-signof
 =========== ===== =================== ========= ========= ========= ===========================
 Rail        Bumps Load                Power     Current   Per bump  Static drop, 2.1% allowed
 =========== ===== =================== ========= ========= ========= ===========================
-``VDD_SW``  24    eight partitions    378.7 mW  541 mA    22.5 mA   1.81% (12.7 mV), passes
-``VDD``     12    the top's cells     16.8 mW   24.0 mA   2.0 mA    5.33% (37.3 mV), fails
-``VSS``     36    all                 395.5 mW  565 mA    15.7 mA   1.61% (11.2 mV), passes
+``VDD_SW``  24    eight partitions    378.7 mW  541 mA    22.5 mA   1.82% (12.7 mV), passes
+``VDD``     12    the top's cells     16.8 mW   24.0 mA   2.0 mA    1.23% (8.6 mV), passes
+``VSS``     36    all                 395.5 mW  565 mA    15.7 mA   1.39% (9.8 mV), passes
 =========== ===== =================== ========= ========= ========= ===========================
 
 At 1.25 times these loads, the margin of the IR limit, ``VDD_SW`` carries 676 mA and ``VDD``
@@ -85,8 +86,9 @@ peak. The drops of the two levels add, so the partition has 0.3% from its M6 pin
 SRAMs, and the top 2.1% from the bumps to the instance pins and its own cells. The partition
 measures 0.21% at its peak (``merger-signoff-7``), so ``VDD_SW`` comes to 2.02% at the peak. The
 analysis takes the bump feed points as ideal sources, so the package and the bumps themselves are
-outside this budget. The ``VDD`` miss sits in the south border rows, where the channel pin buffers
-stand far from the ``VDD`` straps, and is open (below).
+outside this budget. The drops in the table are those of ``top-signoff-13`` (399.0 mW in all
+there); ``VDD`` fell from 5.33% in ``top-signoff-7`` once the edge inputs' buffers left the south
+border rows.
 
 Switched rail and power handshake
 ---------------------------------
@@ -294,30 +296,27 @@ Known limitations and open items
 --------------------------------
 
 The partition is signed off (``merger-signoff-10``). The top is not: its last whole run,
-``top-signoff-7``, is SIGNOFF FAIL, and its final database was the route alone, since no ECO on
-it converged. The later passes of the top have not yet reached a routed database. The figures
-below are from ``top-signoff-7`` unless named.
+``top-signoff-13``, is SIGNOFF FAIL, and its final database is the route alone, since both ECOs
+on it came out worse (``runs/top_pass13.rst``).
 
-=============================== ======================================================= ==================
+=============================== ======================================================= ===================
 Item                            Figure                                                  Run
-=============================== ======================================================= ==================
-setup                           -91.0 ps at 273 of 14,640 endpoints at SS, from         ``top-signoff-7``
-                                ``u_xbar.g_inst[3].grant_slot`` to its stage's clock
-                                gate enable
-output setup                    -59.3 ps at 38 of 354 outputs at SS (``dec_data[212]``) ``top-signoff-7``
-hold                            -36.7 ps at SS on 8 channel data inputs, -0.6 ps at FF  ``top-signoff-7``
-                                on 2 paths
-slew and capacitance            1,280 pins over 320 ps at SS, worst 1.32 ns behind the  ``top-signoff-7``
-                                tie cell of ``axi_bresp[0]`` and ``axi_rresp[0]``;
-                                2 drivers over 23.04 fF, worst 29.5 fF
-``VDD`` drop                    5.33% (37.3 mV) against 2.1%, in the south border rows  ``top-signoff-7``
-flat timing across the levels   setup -91.9 ps at 821 endpoints, hold -66.7 ps at 105   ``top-signoff-7``
-                                at SS in func, -4.7 ps at FF inside the instances with
-                                the partition of ``merger-closure-6`` (the partition
-                                now keeps +12.3 ps at FF)
-idle power of the top alone     24.87% of its full load against 15% (the design's total ``top-signoff-7``
-                                4.24% passes)
-=============================== ======================================================= ==================
+=============================== ======================================================= ===================
+setup                           -100.5 ps at 299 of 14,920 endpoints at SS in func      ``top-signoff-13``
+                                (``ch_valid[15]`` to its channel's clock gate enable),
+                                -102.9 ps in func_off; outputs met
+hold                            -19.7 ps at SS on 2 channel data inputs, -23.0 ps at FF ``top-signoff-13``
+                                on 218 edge input paths
+slew                            477 pins over 320 ps at SS, worst 728.4 ps at a hold    ``top-signoff-13``
+                                buffer on an edge input chain
+clock slew                      168.0 ps against 60 ps at TT on 150 clock pins          ``top-signoff-13``
+clock crossing                  no bound on clk to axi_aclk into the scan input of      ``top-signoff-13``
+                                ``u_power_ctrl.iso_n_q`` in func and func_off
+flat timing across the levels   setup -68.9 ps and hold -54.6 ps at SS in func, hold    ``top-signoff-13``
+                                -36.7 ps at FF
+idle power of the top alone     28.27% of its full load against 15% (the design's total ``top-signoff-13``
+                                5.31% passes)
+=============================== ======================================================= ===================
 
 Open items of the integration itself:
 
@@ -327,5 +326,5 @@ Open items of the integration itself:
 - The package and bump resistance are not in the drop figures.
 - The SRAM is the kit's abstract, with an empty layout and a typical-only timing view.
 
-The cell count (193,642 placed against the requirement's estimate of about 169,000) is no fault
+The cell count (196,996 placed against the requirement's estimate of about 169,000) is no fault
 of the design. The plan gives the count by unit.
