@@ -81,7 +81,7 @@ $(TOP_STAMPS)/extract: top-force
 	$(call top_stamp,flow/scripts/top_extract.tcl $(TOP_SETUP))
 
 $(TOP_STAMPS)/eco: top-force
-	$(call top_stamp,flow/scripts/top_eco.tcl $(TOP_CORNERS) $(TOP_SDC))
+	$(call top_stamp,flow/scripts/top_eco.tcl flow/scripts/spef_drop_nets.py $(TOP_CORNERS) $(TOP_SDC))
 
 $(TOP_STAMPS)/final: top-force
 	$(call top_stamp,flow/scripts/top_final.tcl flow/scripts/top_clock_report.tcl $(TOP_CORNERS) $(TOP_SDC),$(filter route,$(TOP_FINAL_FROM)))

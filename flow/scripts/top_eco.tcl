@@ -1,8 +1,6 @@
 source flow/scripts/top_corners.tcl
 load_top_db $build/6_1_route.odb
 set ::clock_tree_built 1
-read_top_sdc
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
 # The global router takes M8 with no capacity, so that M7 stays open over the instances, as in
@@ -51,14 +49,216 @@ foreach master {TIELOx1_ASAP7_75t_L TIELOx1_ASAP7_75t_R TIELOx1_ASAP7_75t_SL} {
   }
 }
 
+# CLOCK LEAVES
+# The tree builder gave the register clock's root and its clone no leaf buffers (top-cts-13:
+# axi_clk_registers with 129 sinks, path depth 2), so clone_1_axi_clk_root, a BUFx12f, drives
+# 149 register clock pins across 35 um of the spine, at 168 ps of slew at TT against the clock
+# pins' 60 ps (top-signoff-13). Any net of either clock that drives more than 32 register clock
+# pins is split here into clusters of at most 24 by location, each behind a BUFx8 of the tree's
+# own threshold voltage at the cluster's centre. The new buffers are kept from repair, like the
+# rest of the tree.
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {clk axi_aclk} { lappend nets [[$block findBTerm $port] getNet] }
+  set found {}
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|HB|ICG)} $master]} continue
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+proc register_clock_loads {net} {
+  lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]] &&
+          [[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]}
+  }
+}
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set split_nets 0
+set split_buffers {}
+foreach net [clock_tree_nets] {
+  set loads [register_clock_loads $net]
+  set n [llength $loads]
+  if {$n <= 32} continue
+  set k [expr {($n + 23) / 24}]
+  # Lloyd's clustering on the pins' places, seeded by the loads in x order.
+  set points [lsort -integer -index 1 [lmap iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    list $iterm $x $y
+  }]]
+  set centres {}
+  for {set c 0} {$c < $k} {incr c} {
+    lassign [lindex $points [expr {($c * $n + $n / 2) / $k}]] -> x y
+    lappend centres [list $x $y]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $k {}]
+    foreach point $points {
+      lassign $point iterm x y
+      set best 0
+      set best_distance inf
+      for {set c 0} {$c < $k} {incr c} {
+        lassign [lindex $centres $c] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        set size [llength [lindex $members $c]]
+        if {$distance < $best_distance && $size < 24} { set best $c; set best_distance $distance }
+      }
+      lset members $best [concat [lindex $members $best] [list $point]]
+    }
+    set centres [lmap group $members {
+      if {![llength $group]} { list 0 0 } else {
+        list [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / [llength $group]}] \
+             [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 2}]] / [llength $group]}]
+      }
+    }]
+  }
+  set c 0
+  incr split_nets
+  foreach group $members centre $centres {
+    if {![llength $group]} continue
+    set name clk_leaf_${split_nets}_[incr c]
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    $buffer setLocation {*}$centre
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    $buffer setDoNotTouch 1
+    lappend split_buffers $buffer
+  }
+  global_connect
+  puts [format "eco: clock net %s with %d register clock pins split into %d leaves" [$net getName] $n $c]
+}
+
+# EDGE INPUT CHAINS
+# An edge input's wire crosses the instance row from its pin in the border to the spine. The
+# global route stage's hold repair put its buffers at the pins, so that in top-route-13 a BUFx2
+# hold buffer in the border drove that wire on about 350 of the edge inputs (top-signoff-13: 477
+# pins over the slew limit, hold23152/A at 728 ps), and both ECOs of that pass, which moved only
+# their own new buffers, left chains that crossed the row two or three times (top-eco-13b:
+# pin, hold buffer in the border, hold buffer in the spine, repeater in the border, spine). Each
+# chain is therefore moved as a whole: from the first cell in the border that is a hold buffer or
+# a buffer weaker than BUFx12f, every later cell of the chain that stands in the border goes to
+# the spine's edge above its pin, in chain order, so that the wire crosses the row once, driven by
+# the port or by a strong repeater of slew repair that stays at the pin.
+set instance_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend instance_edges [[$inst getBBox] yMin] [[$inst getBBox] yMax] }
+}
+# The SDC, read later, sets the global 'core' to its port budget's words, so the core area has a
+# name of its own.
+set core_area [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set south_top [tcl::mathfunc::min {*}[lmap {low high} $instance_edges {set high}]]
+set north_bottom [tcl::mathfunc::max {*}[lmap {low high} $instance_edges {set low}]]
+set spine_low [expr {$south_top + [ord::microns_to_dbu 2]}]
+set spine_high [expr {$north_bottom - [ord::microns_to_dbu 2] - $row_height}]
+
+# The chain of an edge input: {net cell} pairs along single-load buffers from the pin, with
+# whether each cell stands in the border.
+proc edge_chain {bterm} {
+  global south_top north_bottom core_area
+  set pin [$bterm getBBox]
+  set south [expr {[$pin yMin] < ([$core_area yMin] + [$core_area yMax]) / 2}]
+  set chain {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != ([llength $chain] == 0)} break
+    set cell [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} break
+    lassign [$cell getLocation] x y
+    lappend chain [list $net $cell [expr {$south ? $y < $south_top : $y > $north_bottom}]]
+    set net [[$cell findITerm Y] getNet]
+  }
+  return $chain
+}
+proc edge_inputs {} {
+  lmap bterm [[ord::get_db_block] getBTerms] {
+    expr {[regexp {^(ch_|slot_|dec_)} [$bterm getName]] && [$bterm getIoType] eq "INPUT" &&
+          [$bterm getNet] ne "NULL" ? $bterm : [continue]}
+  }
+}
+set chains_moved 0
+set cells_moved 0
+set moved_cells [dict create]
+foreach bterm [edge_inputs] {
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {[$pin yMin] < ([$core_area yMin] + [$core_area yMax]) / 2 ? $spine_low : $spine_high}]
+  set moving 0
+  set offset 0
+  foreach link [edge_chain $bterm] {
+    lassign $link net cell in_border
+    set master [[$cell getMaster] getName]
+    if {!$in_border} continue
+    if {!$moving && ([string match hold* [$cell getName]] || ![regexp {^BUFx(12f|16f)_} $master])} {
+      set moving 1
+      incr chains_moved
+    }
+    if {!$moving} continue
+    $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2 + $offset}] $y
+    dict set moved_cells [$cell getName] 1
+    set offset [expr {$offset + [[$cell getMaster] getWidth]}]
+    incr cells_moved
+  }
+}
+puts "eco: $cells_moved cells of $chains_moved edge input chains moved from the border to the spine"
+
 # PARASITICS
 # The routed wires come from the extraction session (top_extract.tcl). Placement estimates are
 # set first, so that repair estimates the nets that it changes; with the extracted parasitics
-# alone it falls back to wire load models.
+# alone it falls back to wire load models. The nets that the changes above touched keep no
+# extracted parasitics, since their wires no longer stand where they were extracted: a copy of
+# the SPEF without them is read, and they are estimated from their placement. Changes to nets
+# after read_spef stop repair_design (EST-0104, inconsistent parasitics state), so all of them
+# come first.
+set changed_file [open $build/6_2_eco_changed_nets.txt w]
+set changed_count 0
+dict for {name places} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] ne $places} {
+    puts $changed_file $name
+    incr changed_count
+  }
+}
+close $changed_file
+puts "eco: $changed_count routed nets changed before repair"
+puts [exec python3 flow/scripts/spef_drop_nets.py $build/6_1_route.spef $build/6_2_eco_changed_nets.txt \
+  $build/6_2_eco_input.spef]
 estimate_parasitics -placement
-read_spef -corner ss $build/6_1_route.spef
-read_spef -corner ff $build/6_1_route.spef
-report_corner_slacks "eco, routed"
+read_spef -corner ss $build/6_2_eco_input.spef
+read_spef -corner ff $build/6_2_eco_input.spef
+
+# CONSTRAINTS
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# when it is read, from the latencies that the parasitics of that moment give. Read before the
+# extracted parasitics (run top-eco-13b and earlier), it picked a register 19.2 ps before the
+# extracted mean at SS and 14.3 ps before it at FF, so the stage read the route of top-route-13
+# at -80.4 ps setup and -37.2 ps FF hold where the sign-off run, one corner a session, read
+# -100.5 and -23.0 ps. Read after them, it reads -100.7 and -24.6 ps.
+read_top_sdc
+set_propagated_clock [all_clocks]
+report_corner_slacks "eco, clock leaves and edge input chains"
 report_top_timing 6_2_eco_before
 
 # SLEW
@@ -71,21 +271,27 @@ buffer_scan_enable {repair_design -slew_margin 10}
 report_corner_slacks "eco, slew repaired"
 
 # REPAIR
-# The edge inputs' nets, from the pin in the border to the first buffer at the spine's edge, are
-# kept from timing repair, so that no buffer goes in at the pin (below). Hold is repaired with
-# 15 ps to spare: in run top-eco-13, with 5, the ECO read +5.0 ps at FF after its repair and the
-# final stage's extraction -27.4 ps (ch_valid[7] to its channel's write pointer, one BUFx2 added
-# where 37 ps were missing).
+# The edge inputs' nets in the border, from the pin to the first cell at the spine's edge, are
+# kept from timing repair, so that no buffer goes in at the pin. Hold is repaired with 15 ps to
+# spare: in run top-eco-13a, with 5, the ECO read +5.0 ps at FF after its repair and the final
+# stage's extraction -27.4 ps (ch_valid[7] to its channel's write pointer, one BUFx2 added where
+# 37 ps were missing), with the port budgets read before the parasitics (above).
 set port_nets {}
-foreach bterm [$block getBTerms] {
-  if {![regexp {^(ch_|slot_|dec_)} [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isDoNotTouch]} continue
-  $net setDoNotTouch 1
-  lappend port_nets $net
+foreach bterm [edge_inputs] {
+  # The port's net and, along the chain, every net that leaves a cell in the border.
+  set nets [list [$bterm getNet]]
+  foreach link [edge_chain $bterm] {
+    lassign $link net cell in_border
+    if {$in_border} { lappend nets [[$cell findITerm Y] getNet] }
+  }
+  foreach net $nets {
+    if {[$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
 }
-puts "eco: [llength $port_nets] edge input nets kept from timing repair"
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+puts "eco: [llength $port_nets] edge input nets in the border kept from timing repair"
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 10 -skip_pin_swap -skip_gate_cloning
 foreach net $port_nets {
   $net setDoNotTouch 0
@@ -93,54 +299,35 @@ foreach net $port_nets {
 report_corner_slacks "eco, after timing repair"
 
 # NEW BUFFERS AT THE EDGE INPUTS
-# Hold repair puts its buffers at the driver, and at an edge input the driver is the pin in the
-# border. In run top-eco-13 a BUFx2 at ch_slot[19]'s pin then drove the 116 um wire to the input's
-# buffer at the spine's edge: 62.1 fF, 505 ps of slew and -273.5 ps at SS after the ECO's route,
-# from -80.4 ps before it. As in the global route stage, each new hold buffer of an edge input's
-# chain that stands in the border goes to the spine's edge above its pin, so that the driver
-# before it takes the wire across the instance row. The repeaters that slew repair put on a port's
-# wire stay where they are: they stand along the wire on purpose.
-set instance_edges {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend instance_edges [[$inst getBBox] yMin] [[$inst getBBox] yMax] }
-}
-set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set south_top [tcl::mathfunc::min {*}[lmap {low high} $instance_edges {set high}]]
-set north_bottom [tcl::mathfunc::max {*}[lmap {low high} $instance_edges {set low}]]
-set spine_low [expr {$south_top + [ord::microns_to_dbu 2]}]
-set spine_high [expr {$north_bottom - [ord::microns_to_dbu 2] - $row_height}]
+# The nets in the border are kept from timing repair, so no new hold buffer should stand there.
+# Any that does is moved to the spine's edge above its pin, like the chains above (in run
+# top-eco-13a a BUFx2 at ch_slot[19]'s pin drove the 116 um wire to the spine: 62.1 fF, 505 ps of
+# slew and -273.5 ps at SS after the ECO's route). The repeaters that slew repair put on a port's
+# wire stay where they are: they drive the wire on purpose (a first attempt of top-eco-14 moved
+# 153 of them to the spine as well, and was stopped).
 set edge_moved 0
-foreach bterm [$block getBTerms] {
-  if {![regexp {^(ch_|slot_|dec_)} [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+foreach bterm [edge_inputs] {
   set pin [$bterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set south [expr {[$pin yMin] < ([$core yMin] + [$core yMax]) / 2}]
-  set y [expr {$south ? $spine_low : $spine_high}]
-  set net [$bterm getNet]
-  while {$net ne "NULL"} {
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] != 1} break
-    set load [[lindex $loads 0] getInst]
-    if {![regexp {^(BUF|HB)} [[$load getMaster] getName]]} break
-    lassign [$load getLocation] bx by
-    set in_border [expr {$south ? $by < $south_top : $by > $north_bottom}]
-    if {![dict exists $masters [$load getName]] && [string match hold* [$load getName]] && $in_border} {
-      $load setLocation [expr {$x - [[$load getMaster] getWidth] / 2}] $y
+  set y [expr {[$pin yMin] < ([$core_area yMin] + [$core_area yMax]) / 2 ? $spine_low : $spine_high}]
+  foreach link [edge_chain $bterm] {
+    lassign $link net cell in_border
+    if {$in_border && ![dict exists $masters [$cell getName]] && [string match hold* [$cell getName]]} {
+      $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+      dict set moved_cells [$cell getName] 1
       incr edge_moved
     }
-    set net [[$load findITerm Y] getNet]
   }
 }
 puts "eco: $edge_moved new hold buffers of edge inputs moved from the border to the spine"
 report_corner_slacks "eco, edge input buffers moved"
 
-# Cells that the ECO neither added nor resized are locked while the new ones are legalised. In
+# Cells that the ECO neither added, resized nor moved are locked while the others are legalised. In
 # run top-eco-6 the legaliser moved their neighbours as well, 1,957 nets had to be routed again
 # and the detailed route did not converge; now only the changed cells' nets are.
 set locked [lmap inst [$block getInsts] {
   set name [$inst getName]
-  expr {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+  expr {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && ![dict exists $moved_cells $name] &&
         [dict get $masters $name] eq [[$inst getMaster] getName] ? $inst : [continue]}
 }]
 foreach inst $locked {

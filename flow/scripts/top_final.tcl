@@ -1,8 +1,6 @@
 source flow/scripts/top_corners.tcl
 load_top_db [expr {[info exists ::env(TOP_FINAL_SOURCE)] ? $::env(TOP_FINAL_SOURCE) : "$build/6_2_eco.odb"}]
 set ::clock_tree_built 1
-read_top_sdc
-set_propagated_clock [all_clocks]
 set reports $build/reports
 
 # NAMES
@@ -31,6 +29,12 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef -corner ss $build/6_final.spef
 read_spef -corner ff $build/6_final.spef
+
+# CONSTRAINTS
+# Read once the parasitics are in, so that the port budgets count from the register that is
+# nearest the extracted mean clock arrival, as in the sign-off run (see the ECO stage).
+read_top_sdc
+set_propagated_clock [all_clocks]
 
 # REPORTS
 report_corner_slacks final
