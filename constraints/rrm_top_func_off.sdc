@@ -70,10 +70,16 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # The top's chains (scan_in[16] to [19]) enter at a scan flop's scan data pin through buffers only
 # (the chains as the scan shift simulation traces them), and scan_en, held low by this mode's case
 # analysis, keeps every scan flop on its functional input, so nothing that enters there is
-# captured in this mode. Their setup is not a path here (run top-cts-12: scan_in[16] to
-# u_axi_regs.bresp_q[1]/SI, 450 um of wire, -73.2 ps); the hold check stays, and scan_shift times
-# them in full.
-set_false_path -setup -from [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+# captured in this mode. Their setup is therefore bounded by two core clock periods from the
+# core clock's edge at the port, rather than timed to the capturing register (run top-cts-12:
+# scan_in[16] to u_axi_regs.bresp_q[1]/SI, 450 um of wire, -73.2 ps against the register). The
+# port's arrival counts the latency of the register that its budget refers to (757 ps at SS in
+# top-route-13) and the bound does not take it off, so one period would not hold: the four ports
+# reached their chains' first flops at up to 1,521 ps there. A bound and not a false path: the
+# chain of the register clock starts at one of these ports, which are timed to the core clock,
+# and a crossing without a bound fails sign-off's crossings check (top-signoff-13,
+# u_power_ctrl.iso_n_q/SI). The hold check stays, and scan_shift times them in full.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
 
 # AXI4-Lite and power handshake
 set axi_in [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready pwr_sw_ack}]

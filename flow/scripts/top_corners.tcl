@@ -103,3 +103,173 @@ proc fill_top {} {
   global_connect
   check_supplies
 }
+
+# CLOCK LEAVES
+# The tree builder gave the register clock's root and its clone no leaf buffers (top-cts-13:
+# axi_clk_registers with 129 sinks, path depth 2), so clone_1_axi_clk_root, a BUFx12f, drove
+# 149 register clock pins across 35 um of the spine, at 168 ps of slew at TT against the clock
+# pins' 60 ps (top-signoff-13). Any net of either clock that drives more than 32 register clock
+# pins is split into clusters of at most 24 by location, each behind a BUFx8 of the tree's own
+# threshold voltage at the cluster's centre, kept from repair like the rest of the tree. The
+# caller legalises the new buffers. Returns the number of nets split.
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {clk axi_aclk} { lappend nets [[$block findBTerm $port] getNet] }
+  set found {}
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|HB|ICG)} $master]} continue
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+proc register_clock_loads {net} {
+  lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]] &&
+          [[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]}
+  }
+}
+proc split_clock_leaves {} {
+  set block [ord::get_db_block]
+  set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set split_nets 0
+  foreach net [clock_tree_nets] {
+    set loads [register_clock_loads $net]
+    set n [llength $loads]
+    if {$n <= 32} continue
+    set k [expr {($n + 23) / 24}]
+    # Lloyd's clustering on the pins' places, seeded by the loads in x order.
+    set points [lsort -integer -index 1 [lmap iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      list $iterm $x $y
+    }]]
+    set centres {}
+    for {set c 0} {$c < $k} {incr c} {
+      lassign [lindex $points [expr {($c * $n + $n / 2) / $k}]] -> x y
+      lappend centres [list $x $y]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+      set members [lrepeat $k {}]
+      foreach point $points {
+        lassign $point iterm x y
+        set best 0
+        set best_distance inf
+        for {set c 0} {$c < $k} {incr c} {
+          lassign [lindex $centres $c] cx cy
+          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+          set size [llength [lindex $members $c]]
+          if {$distance < $best_distance && $size < 24} { set best $c; set best_distance $distance }
+        }
+        lset members $best [concat [lindex $members $best] [list $point]]
+      }
+      set centres [lmap group $members {
+        if {![llength $group]} { list 0 0 } else {
+          list [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / [llength $group]}] \
+               [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 2}]] / [llength $group]}]
+        }
+      }]
+    }
+    set c 0
+    incr split_nets
+    foreach group $members centre $centres {
+      if {![llength $group]} continue
+      set name clk_leaf_${split_nets}_[incr c]
+      set buffer [odb::dbInst_create $block $leaf_master $name]
+      $buffer setLocation {*}$centre
+      $buffer setPlacementStatus PLACED
+      set leaf [odb::dbNet_create $block ${name}_net]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      $buffer setDoNotTouch 1
+    }
+    global_connect
+    puts [format "clock leaves: net %s with %d register clock pins split into %d leaves" [$net getName] $n $c]
+  }
+  return $split_nets
+}
+
+# EDGE INPUTS
+# An edge input's wire crosses the instance row from its pin in the border to the spine. The
+# border is everything below the top of the south instance row or above the bottom of the north
+# one; the spine lies between them.
+proc edge_geometry {} {
+  if {![info exists ::edge_geometry]} {
+    set block [ord::get_db_block]
+    set edges {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} { lappend edges [[$inst getBBox] yMin] [[$inst getBBox] yMax] }
+    }
+    set core_area [$block getCoreArea]
+    set ::edge_geometry [list [tcl::mathfunc::min {*}[lmap {low high} $edges {set high}]] \
+      [tcl::mathfunc::max {*}[lmap {low high} $edges {set low}]] \
+      [expr {([$core_area yMin] + [$core_area yMax]) / 2}]]
+  }
+  return $::edge_geometry
+}
+proc edge_inputs {} {
+  lmap bterm [[ord::get_db_block] getBTerms] {
+    expr {[regexp {^(ch_|slot_|dec_)} [$bterm getName]] && [$bterm getIoType] eq "INPUT" &&
+          [$bterm getNet] ne "NULL" ? $bterm : [continue]}
+  }
+}
+# The chain of an edge input: {net cell in_border} along single-load buffers from the pin.
+proc edge_chain {bterm} {
+  lassign [edge_geometry] south_top north_bottom middle
+  set south [expr {[[$bterm getBBox] yMin] < $middle}]
+  set chain {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != ([llength $chain] == 0)} break
+    set cell [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} break
+    lassign [$cell getLocation] x y
+    lappend chain [list $net $cell [expr {$south ? $y < $south_top : $y > $north_bottom}]]
+    set net [[$cell findITerm Y] getNet]
+  }
+  return $chain
+}
+# Timing repair puts its buffers at a net's driver, and on an edge input's wire that is the pin
+# in the border: a hold buffer there drives the wire across the row (top-signoff-13: 477 slew
+# pins, from the global route stage's hold repair; top-eco-13a: -273.5 ps). The port's net and
+# every net that leaves a cell in the border are kept from timing repair while it runs; with 0
+# they are released. Returns the nets.
+proc keep_edge_border_nets {keep {nets {}}} {
+  if {!$keep} {
+    foreach net $nets { $net setDoNotTouch 0 }
+    return {}
+  }
+  foreach bterm [edge_inputs] {
+    set candidates [list [$bterm getNet]]
+    foreach link [edge_chain $bterm] {
+      lassign $link net cell in_border
+      if {$in_border} { lappend candidates [[$cell findITerm Y] getNet] }
+    }
+    foreach net $candidates {
+      if {[$net isDoNotTouch]} continue
+      $net setDoNotTouch 1
+      lappend nets $net
+    }
+  }
+  puts "edge inputs: [llength $nets] nets in the border kept from timing repair"
+  return $nets
+}

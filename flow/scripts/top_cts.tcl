@@ -607,6 +607,10 @@ foreach iterm [lrange $loads 1 end] {
   $iterm disconnect
   $iterm connect $chain_end
 }
+
+# LEAVES
+# Nets of the tree that drive more than 32 registers get leaf buffers (top_corners.tcl).
+split_clock_leaves
 legalize
 check_placement -verbose
 global_connect
@@ -631,9 +635,11 @@ proc report_gate_enables {stage} {
 }
 
 # PORT BUDGETS
+# The SDC picks the register nearest the mean arrival as it is read, from the parasitics of that
+# moment, so they are estimated first (see the ECO stage).
 set ::clock_tree_built 1
-read_top_sdc
 estimate_parasitics -placement
+read_top_sdc
 report_corner_slacks "cts, budgets at the mean arrival"
 report_gate_enables "cts, budgets at the mean arrival"
 report_checks -path_delay max -scenes ss -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/5_2_cts_before_repair.txt

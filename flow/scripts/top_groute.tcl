@@ -1,8 +1,6 @@
 source flow/scripts/top_corners.tcl
 load_top_db $build/5_2_cts.odb
 set ::clock_tree_built 1
-read_top_sdc
-set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 set reports $build/reports
 
@@ -91,6 +89,15 @@ legalize
 # stage routes once, after every change.
 protect_clock_network
 estimate_parasitics -placement
+
+# CONSTRAINTS
+# The SDC picks the register nearest the mean clock arrival for the port budgets as it is read,
+# from the parasitics of that moment. Read before any (the thirteenth pass), it picked one about
+# 19 ps before the extracted mean at SS and 14 ps before it at FF (see the ECO stage), so setup
+# on the input ports read better and their hold worse than sign-off's. The SDC also sets the
+# global 'core', so the stage's own core area is not used after this.
+read_top_sdc
+set_propagated_clock [all_clocks]
 buffer_scan_enable repair_design
 legalize
 
@@ -144,8 +151,10 @@ report_top_timing 6_groute_before_repair
 # its incremental mode had stopped twice on this design (GRT-0183 heap underflow on a channel
 # input, then a crash in GlobalRouter::addDirtyNet).
 buffer_scan_enable {repair_design -slew_margin 20}
+set kept [keep_edge_border_nets 1]
 repair_timing -setup -setup_margin 80 -repair_tns 100 -max_passes 200 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 10 -skip_pin_swap -skip_gate_cloning
+keep_edge_border_nets 0 $kept
 legalize
 check_placement -verbose
 report_corner_slacks "route, global, repaired on the first route"

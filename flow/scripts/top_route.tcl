@@ -23,8 +23,6 @@ if {[llength $off_track]} {
 }
 
 set ::clock_tree_built 1
-read_top_sdc
-set_propagated_clock [all_clocks]
 set reports $build/reports
 
 # Detailed routing is only worth its time with setup nearly met: at SS the worst path within
@@ -35,6 +33,10 @@ set reports $build/reports
 # either mends or not whatever the count. Its repair at global route had taken 3.7 hours, and a
 # further round there costs as much as the detailed route itself.
 estimate_parasitics -global_routing
+# Read after the parasitics, so that the port budgets count from the register nearest the mean
+# arrival that they give (see the ECO stage).
+read_top_sdc
+set_propagated_clock [all_clocks]
 report_corner_slacks "route, global"
 set setup [sta::worst_slack_scene [sta::find_scene ss] max]
 set total [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]
