@@ -50,105 +50,9 @@ foreach master {TIELOx1_ASAP7_75t_L TIELOx1_ASAP7_75t_R TIELOx1_ASAP7_75t_SL} {
 }
 
 # CLOCK LEAVES
-# The tree builder gave the register clock's root and its clone no leaf buffers (top-cts-13:
-# axi_clk_registers with 129 sinks, path depth 2), so clone_1_axi_clk_root, a BUFx12f, drives
-# 149 register clock pins across 35 um of the spine, at 168 ps of slew at TT against the clock
-# pins' 60 ps (top-signoff-13). Any net of either clock that drives more than 32 register clock
-# pins is split here into clusters of at most 24 by location, each behind a BUFx8 of the tree's
-# own threshold voltage at the cluster's centre. The new buffers are kept from repair, like the
-# rest of the tree.
-proc clock_tree_nets {} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach port {clk axi_aclk} { lappend nets [[$block findBTerm $port] getNet] }
-  set found {}
-  set seen [dict create]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|INV|HB|ICG)} $master]} continue
-      if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-      }
-    }
-  }
-  return $found
-}
-proc register_clock_loads {net} {
-  lmap iterm [$net getITerms] {
-    expr {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]] &&
-          [[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]}
-  }
-}
-set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set split_nets 0
-set split_buffers {}
-foreach net [clock_tree_nets] {
-  set loads [register_clock_loads $net]
-  set n [llength $loads]
-  if {$n <= 32} continue
-  set k [expr {($n + 23) / 24}]
-  # Lloyd's clustering on the pins' places, seeded by the loads in x order.
-  set points [lsort -integer -index 1 [lmap iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    list $iterm $x $y
-  }]]
-  set centres {}
-  for {set c 0} {$c < $k} {incr c} {
-    lassign [lindex $points [expr {($c * $n + $n / 2) / $k}]] -> x y
-    lappend centres [list $x $y]
-  }
-  for {set round 0} {$round < 20} {incr round} {
-    set members [lrepeat $k {}]
-    foreach point $points {
-      lassign $point iterm x y
-      set best 0
-      set best_distance inf
-      for {set c 0} {$c < $k} {incr c} {
-        lassign [lindex $centres $c] cx cy
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        set size [llength [lindex $members $c]]
-        if {$distance < $best_distance && $size < 24} { set best $c; set best_distance $distance }
-      }
-      lset members $best [concat [lindex $members $best] [list $point]]
-    }
-    set centres [lmap group $members {
-      if {![llength $group]} { list 0 0 } else {
-        list [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / [llength $group]}] \
-             [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 2}]] / [llength $group]}]
-      }
-    }]
-  }
-  set c 0
-  incr split_nets
-  foreach group $members centre $centres {
-    if {![llength $group]} continue
-    set name clk_leaf_${split_nets}_[incr c]
-    set buffer [odb::dbInst_create $block $leaf_master $name]
-    $buffer setLocation {*}$centre
-    $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block ${name}_net]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf
-    foreach point $group {
-      set iterm [lindex $point 0]
-      $iterm disconnect
-      $iterm connect $leaf
-    }
-    $buffer setDoNotTouch 1
-    lappend split_buffers $buffer
-  }
-  global_connect
-  puts [format "eco: clock net %s with %d register clock pins split into %d leaves" [$net getName] $n $c]
-}
+# Any net of either clock that drives more than 32 register clock pins gets leaf buffers
+# (top_corners.tcl; clone_1_axi_clk_root drove 149 at 168 ps of slew at TT in top-signoff-13).
+split_clock_leaves
 
 # EDGE INPUT CHAINS
 # An edge input's wire crosses the instance row from its pin in the border to the spine. The
@@ -161,51 +65,17 @@ foreach net [clock_tree_nets] {
 # a buffer weaker than BUFx12f, every later cell of the chain that stands in the border goes to
 # the spine's edge above its pin, in chain order, so that the wire crosses the row once, driven by
 # the port or by a strong repeater of slew repair that stays at the pin.
-set instance_edges {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend instance_edges [[$inst getBBox] yMin] [[$inst getBBox] yMax] }
-}
-# The SDC, read later, sets the global 'core' to its port budget's words, so the core area has a
-# name of its own.
-set core_area [$block getCoreArea]
+lassign [edge_geometry] south_top north_bottom middle
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set south_top [tcl::mathfunc::min {*}[lmap {low high} $instance_edges {set high}]]
-set north_bottom [tcl::mathfunc::max {*}[lmap {low high} $instance_edges {set low}]]
 set spine_low [expr {$south_top + [ord::microns_to_dbu 2]}]
 set spine_high [expr {$north_bottom - [ord::microns_to_dbu 2] - $row_height}]
-
-# The chain of an edge input: {net cell} pairs along single-load buffers from the pin, with
-# whether each cell stands in the border.
-proc edge_chain {bterm} {
-  global south_top north_bottom core_area
-  set pin [$bterm getBBox]
-  set south [expr {[$pin yMin] < ([$core_area yMin] + [$core_area yMax]) / 2}]
-  set chain {}
-  set net [$bterm getNet]
-  while {$net ne "NULL"} {
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] != 1 || [llength [$net getBTerms]] != ([llength $chain] == 0)} break
-    set cell [[lindex $loads 0] getInst]
-    if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} break
-    lassign [$cell getLocation] x y
-    lappend chain [list $net $cell [expr {$south ? $y < $south_top : $y > $north_bottom}]]
-    set net [[$cell findITerm Y] getNet]
-  }
-  return $chain
-}
-proc edge_inputs {} {
-  lmap bterm [[ord::get_db_block] getBTerms] {
-    expr {[regexp {^(ch_|slot_|dec_)} [$bterm getName]] && [$bterm getIoType] eq "INPUT" &&
-          [$bterm getNet] ne "NULL" ? $bterm : [continue]}
-  }
-}
 set chains_moved 0
 set cells_moved 0
 set moved_cells [dict create]
 foreach bterm [edge_inputs] {
   set pin [$bterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {[$pin yMin] < ([$core_area yMin] + [$core_area yMax]) / 2 ? $spine_low : $spine_high}]
+  set y [expr {[$pin yMin] < $middle ? $spine_low : $spine_high}]
   set moving 0
   set offset 0
   foreach link [edge_chain $bterm] {
@@ -276,26 +146,10 @@ report_corner_slacks "eco, slew repaired"
 # spare: in run top-eco-13a, with 5, the ECO read +5.0 ps at FF after its repair and the final
 # stage's extraction -27.4 ps (ch_valid[7] to its channel's write pointer, one BUFx2 added where
 # 37 ps were missing), with the port budgets read before the parasitics (above).
-set port_nets {}
-foreach bterm [edge_inputs] {
-  # The port's net and, along the chain, every net that leaves a cell in the border.
-  set nets [list [$bterm getNet]]
-  foreach link [edge_chain $bterm] {
-    lassign $link net cell in_border
-    if {$in_border} { lappend nets [[$cell findITerm Y] getNet] }
-  }
-  foreach net $nets {
-    if {[$net isDoNotTouch]} continue
-    $net setDoNotTouch 1
-    lappend port_nets $net
-  }
-}
-puts "eco: [llength $port_nets] edge input nets in the border kept from timing repair"
+set port_nets [keep_edge_border_nets 1]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 10 -skip_pin_swap -skip_gate_cloning
-foreach net $port_nets {
-  $net setDoNotTouch 0
-}
+keep_edge_border_nets 0 $port_nets
 report_corner_slacks "eco, after timing repair"
 
 # NEW BUFFERS AT THE EDGE INPUTS
@@ -309,7 +163,7 @@ set edge_moved 0
 foreach bterm [edge_inputs] {
   set pin [$bterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {[$pin yMin] < ([$core_area yMin] + [$core_area yMax]) / 2 ? $spine_low : $spine_high}]
+  set y [expr {[$pin yMin] < $middle ? $spine_low : $spine_high}]
   foreach link [edge_chain $bterm] {
     lassign $link net cell in_border
     if {$in_border && ![dict exists $masters [$cell getName]] && [string match hold* [$cell getName]]} {
