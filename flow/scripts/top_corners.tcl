@@ -183,6 +183,7 @@ proc split_clock_leaves {} {
       }]
     }
     set c 0
+    set buffers {}
     incr split_nets
     foreach group $members centre $centres {
       if {![llength $group]} continue
@@ -199,9 +200,12 @@ proc split_clock_leaves {} {
         $iterm disconnect
         $iterm connect $leaf
       }
-      $buffer setDoNotTouch 1
+      lappend buffers $buffer
     }
+    # Supplies first: global_connect passes over cells that are marked dont-touch (top-eco-14's
+    # first route left the seven new leaf buffers without VDD and VSS).
     global_connect
+    foreach buffer $buffers { $buffer setDoNotTouch 1 }
     puts [format "clock leaves: net %s with %d register clock pins split into %d leaves" [$net getName] $n $c]
   }
   return $split_nets

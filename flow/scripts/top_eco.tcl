@@ -262,6 +262,8 @@ if {$touched} {
 if {![design_is_routed]} {
   error "eco: unrouted nets are left"
 }
+# The routed database is kept before fill and its checks, so that a failure there costs no route.
+write_db $build/6_2_eco_routed.odb
 fill_top
 
 report_design_area
