@@ -95,6 +95,40 @@ foreach bterm [edge_inputs] {
 }
 puts "eco: $cells_moved cells of $chains_moved edge input chains moved from the border to the spine"
 
+# PIN BUFFERS
+# With the chains in the spine, the port itself drove the wire across the instance row, and the
+# limits' port driver, a BUFx2, is too weak for it: in the first complete top-eco-14 the routed
+# port nets carried up to 68.6 fF on 125 um of M7 among their neighbours (ch_data[367]: 561.6 ps
+# of slew at the port, 1,021.7 ps at the hold buffer in the spine, -251.3 ps at SS, 526 slew
+# pins), where the placement estimate that repair read had seen about a third of it. Each edge
+# input whose port net reaches no cell in the border gets a BUFx8 of its own at the pin, in the
+# border's outer row, which takes the wire across the row.
+set core_area [$block getCoreArea]
+set pin_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set pin_buffers 0
+foreach bterm [edge_inputs] {
+  set chain [edge_chain $bterm]
+  if {[llength $chain] && [lindex $chain 0 2]} continue
+  set net [$bterm getNet]
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$pin_master getWidth] / 2}]
+  set y [expr {[$pin yMin] < $middle ? [$core_area yMin] : [$core_area yMax] - $row_height}]
+  set name port_pin_buffer_[incr pin_buffers]
+  set buffer [odb::dbInst_create $block $pin_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set wire [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $wire
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $wire
+}
+global_connect
+puts "eco: $pin_buffers edge inputs given a BUFx8 at the pin"
+
 # PARASITICS
 # The routed wires come from the extraction session (top_extract.tcl). Placement estimates are
 # set first, so that repair estimates the nets that it changes; with the extracted parasitics
