@@ -202,7 +202,7 @@ proc split_clock_leaves {} {
       }
       lappend buffers $buffer
     }
-    # Supplies first: global_connect passes over cells that are marked dont-touch (top-eco-14's
+    # Supplies first: global_connect passes over cells that are marked dont-touch (top-eco-13c's
     # first route left the seven new leaf buffers without VDD and VSS).
     global_connect
     foreach buffer $buffers { $buffer setDoNotTouch 1 }

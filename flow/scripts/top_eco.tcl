@@ -97,7 +97,7 @@ puts "eco: $cells_moved cells of $chains_moved edge input chains moved from the 
 
 # PIN BUFFERS
 # With the chains in the spine, the port itself drove the wire across the instance row, and the
-# limits' port driver, a BUFx2, is too weak for it: in the first complete top-eco-14 the routed
+# limits' port driver, a BUFx2, is too weak for it: in run top-eco-13c the routed
 # port nets carried up to 68.6 fF on 125 um of M7 among their neighbours (ch_data[367]: 561.6 ps
 # of slew at the port, 1,021.7 ps at the hold buffer in the spine, -251.3 ps at SS, 526 slew
 # pins), where the placement estimate that repair read had seen about a third of it. Each edge
@@ -191,7 +191,7 @@ report_corner_slacks "eco, after timing repair"
 # Any that does is moved to the spine's edge above its pin, like the chains above (in run
 # top-eco-13a a BUFx2 at ch_slot[19]'s pin drove the 116 um wire to the spine: 62.1 fF, 505 ps of
 # slew and -273.5 ps at SS after the ECO's route). The repeaters that slew repair put on a port's
-# wire stay where they are: they drive the wire on purpose (a first attempt of top-eco-14 moved
+# wire stay where they are: they drive the wire on purpose (a first attempt of top-eco-13c moved
 # 153 of them to the spine as well, and was stopped).
 set edge_moved 0
 foreach bterm [edge_inputs] {
@@ -240,7 +240,13 @@ dict for {name places} $after {
   incr touched
 }
 puts "eco: $touched nets to route again"
-global_route -end_incremental -congestion_report_file $reports/6_2_congestion.rpt
+# The nets routed again are assigned to layers by their resistance, the worst 30% by slack, as
+# in the global route stage. Without it the incremental route took the wires across the instance
+# row down the 12 um channels on the lower layers: in run top-eco-13d, port_pin_buffer_173, a
+# BUFx8 at ch_data[143]'s pin, drove 74.5 fF with 31 ps of slew at its output and 1,294 ps at
+# the far end (630.6 ps of wire), and setup at SS was -301.9 ps.
+global_route -end_incremental -resistance_aware -critical_nets_percentage 30 \
+  -congestion_report_file $reports/6_2_congestion.rpt
 
 # ROUTE AND FILL
 # An incremental detailed route can stop with DRT-1231 on a pin of a net that was not touched,
