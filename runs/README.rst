@@ -92,6 +92,12 @@ top-route-13      rrm_top    7f934c7    route      -80.4      -4.39  -37.9    0 
 top-eco-13a       rrm_top    7e8815d    ECO        -273.5     -13.6  -27.4 FF 0     0       0 markers; hold buffer at a pin, not kept
 top-eco-13b       rrm_top    75bccb7    ECO        -687.1     -55.9  -21.1    0     0       0 markers; chain split, not kept
 top-signoff-13    rrm_top    7f934c7    sign-off   -102.9     -5.80  -23.0 FF 0     0       49,449, route alone, FAIL
+top-eco-13c       rrm_top    923ad0f    ECO        -251.3     -18.2  -12.7 FF 0     0       chains to spine; port drives wire, not kept
+top-eco-13d       rrm_top    fb5126c    ECO        -301.9     -44.2  +0.1 FF  0     2       BUFx8 at pins; low-layer detours, not kept
+top-place-15      rrm_top    8f2bfb8    placement  +2.4       0.00                          43,206
+top-cts-15        rrm_top    8f2bfb8    clock tree -54.5             +7.4 FF                2,976 hold buffers
+top-groute-15     rrm_top    8f2bfb8    glob. rte  -14.8      -0.23  -0.4 FF  0             second route after repair; first 15
+top-crossings-13  rrm_top    fb5126c    sign-off                                            constrained group only; crossings pass
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build
@@ -135,4 +141,6 @@ Records:
   clock's root clone, the clock network kept from repair, and the decoder port registers.
 - ``top_pass13.rst``: the thirteenth pass from its global route to the final database and its
   sign-off run, and the fourteenth pass that was reverted.
+- ``top_pass15.rst``: the port budgets' reference register, the ECOs top-eco-13c to 13e on the
+  thirteenth route, and the fifteenth pass to its global route.
 - ``release_1_0.rst``: release 1.0, its verdicts, figures and what was not done.

@@ -61,14 +61,28 @@ instance 4 to 6 ps worse than the partition alone (merger-closure-9: hold +12.3 
 The top is not signed off. Its last whole run is top-signoff-13, on the route-only final of
 the thirteenth pass (`runs/top_pass13.rst`): SIGNOFF FAIL on setup, hold and slew, with the
 outputs, capacitance, IR drop, routing, DRC and LVS passing; the clock slew at TT and one scan
-path between the clocks fail as well. The `VDD` drop fell from 5.33% (top-signoff-7) to 1.23%, with
+path between the clocks fail as well. With the SDC's bound on the top's scan inputs (below), a
+run of the constraint checks alone on that database finds every crossing bounded
+(top-crossings-13). The `VDD` drop fell from 5.33% (top-signoff-7) to 1.23%, with
 the edge inputs' buffers moved out of the south border. That pass is the first
-since the seventh to route: its global route ended with no overflow at -36.2 ps (top-groute-13),
-its detailed route is clean (top-route-13), and the extraction reads -80.4 ps in the flow and
--100.5 ps in the sign-off run. Two ECOs on the extracted route both routed clean, but both left
-hold buffers in the south border driving the wire across the instance row, at -273.5 and
--687.1 ps (top-eco-13a, top-eco-13b), so the final is the route alone. The passes between the
-seventh and the thirteenth are in `runs/top_pass8.rst`, `runs/top_pass9.rst` and
+since the seventh to route: its global route ended with no overflow at -36.2 ps (top-groute-13)
+and its detailed route is clean (top-route-13). The flow read that route at -80.4 ps and the
+sign-off run at -100.5 ps: every stage of the top read the SDC before its parasitics, so the
+port budgets counted from a register 19.2 ps early at SS and 14.3 ps early at FF
+(`runs/top_pass15.rst`); read after them, the flow agrees with sign-off within 2 ps. Five ECOs on
+the extracted route all routed, and none could be kept: the first two left hold buffers at the
+edge input pins driving the wire across the instance row (top-eco-13a, 13b), and the next ones,
+which moved those chains to the spine and then put a BUFx8 at each pin, lost the rerouted
+crossing wires to the lower layers of the channels (top-eco-13c -251.3 ps, top-eco-13d
+-301.9 ps, ECO13E_README). The final is therefore the route alone.
+
+The fifteenth pass carries the fixes of that run into the flow: budgets read after the
+parasitics, the edge inputs' border nets kept from timing repair at global route, leaf buffers
+on any clock net with more than 32 registers (the cause of the clock slew at TT), and a bound
+in place of the setup false path on the top's scan inputs (the cause of the crossing). It
+reached global route with no overflow at -14.8 ps and -0.23 ns (top-groute-15, against -36.2 ps
+and -2.57 ns); its detailed route, ECO and sign-off run have not been made. The passes between
+the seventh and the thirteenth are in `runs/top_pass8.rst`, `runs/top_pass9.rst` and
 `runs/top_pass11.rst`.
 
 Closed:
