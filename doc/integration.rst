@@ -311,7 +311,9 @@ slew                            477 pins over 320 ps at SS, worst 728.4 ps at a 
                                 buffer on an edge input chain
 clock slew                      168.0 ps against 60 ps at TT on 150 clock pins          ``top-signoff-13``
 clock crossing                  no bound on clk to axi_aclk into the scan input of      ``top-signoff-13``
-                                ``u_power_ctrl.iso_n_q`` in func and func_off
+                                ``u_power_ctrl.iso_n_q`` in func and func_off; the
+                                hand-off's SDC bounds the top's scan inputs, and the
+                                constraint checks alone then pass (top-crossings-13)
 flat timing across the levels   setup -68.9 ps and hold -54.6 ps at SS in func, hold    ``top-signoff-13``
                                 -36.7 ps at FF
 idle power of the top alone     28.27% of its full load against 15% (the design's total ``top-signoff-13``
