@@ -139,7 +139,14 @@ pins broke the slew limit. Not kept.
 top-eco-13e (21f555c) routes the changed nets again with resistance-aware layer assignment for
 the worst 30% by slack, as the global route stage does for its critical nets::
 
-RESULT_13E
+   eco: 730 edge inputs given a BUFx8 at the pin
+   eco, after timing repair: ss setup -31.8 ps, hold 29.7 ps
+   eco, after timing repair: ff setup 117.7 ps, hold 15.0 ps
+   eco: 3428 nets to route again
+
+Its repair is that of top-eco-13d; only the route differs. Its detailed route had 11,721 and
+then 1,354 violations after its first two iterations and was still running when this record
+was written: no extraction of it has been read, and it is not the final database.
 
 The fifteenth pass
 ------------------
