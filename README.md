@@ -100,9 +100,14 @@ Closed:
   and -23.0 ps at FF (218 endpoints, edge inputs into the channel registers), and 477 pins over
   the slew limit at SS (hold buffers and repeaters on the edge input chains). The outputs, which
   missed by 59.3 ps in top-signoff-7, now pass, and no driver is over its capacitance limit.
-- The next pass needs the global route stage to move the edge input chains after its hold repair
-  rather than before it, and an ECO that moves an edge input's chain as a whole; both ECOs of the
-  thirteenth pass failed on exactly that (`runs/top_pass13.rst`).
+- The edge inputs' wires across the instance row: a hold buffer at the pin is too weak to drive
+  them, and so is the port; an ECO that destroys them gets them back on the lower layers of the
+  channels unless its route assigns layers by resistance (`runs/top_pass15.rst`). The
+  fifteenth pass keeps the border nets from hold repair at global route, but still leaves the
+  port driving the wire; its route and ECO have not run.
+- The clock slew at TT and the scan crossing have their causes fixed in the flow and the SDC,
+  and the crossing passes a run of the constraint checks (top-crossings-13); neither has been
+  judged in a whole run on a database built with the fixes.
 - Flat timing fails with the top's own misses (func SS setup -68.9 ps, hold -54.6 ps; FF hold
   -36.7 ps).
 - The top alone draws 28.27% of its full load when idle; the design's total is 5.31%.
