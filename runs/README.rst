@@ -98,6 +98,7 @@ top-place-15      rrm_top    8f2bfb8    placement  +2.4       0.00              
 top-cts-15        rrm_top    8f2bfb8    clock tree -54.5             +7.4 FF                2,976 hold buffers
 top-groute-15     rrm_top    8f2bfb8    glob. rte  -14.8      -0.23  -0.4 FF  0             second route after repair; first 15
 top-crossings-13  rrm_top    fb5126c    sign-off                                            constrained group only; crossings pass
+top-eco-13e       rrm_top    21f555c    ECO                                         30,865  resistance-aware reroute; stopped, diverging
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build

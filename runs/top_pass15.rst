@@ -144,9 +144,12 @@ the worst 30% by slack, as the global route stage does for its critical nets::
    eco, after timing repair: ff setup 117.7 ps, hold 15.0 ps
    eco: 3428 nets to route again
 
-Its repair is that of top-eco-13d; only the route differs. Its detailed route had 11,721 and
-then 1,354 violations after its first two iterations and was still running when this record
-was written: no extraction of it has been read, and it is not the final database.
+Its repair is that of top-eco-13d; only the route differs. Its detailed route did not converge:
+11,721, 1,354 and then 30,865 violations after its first three iterations (about an hour), and
+it was stopped there. No extraction of it exists. Whether the rise comes from the upper layers
+filling up under the resistance-aware assignment, or from the router's third iteration alone,
+was not read; the next attempt should check the incremental route's layer use and congestion
+before the detailed route starts.
 
 The fifteenth pass
 ------------------

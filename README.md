@@ -74,7 +74,7 @@ the extracted route all routed, and none could be kept: the first two left hold 
 edge input pins driving the wire across the instance row (top-eco-13a, 13b), and the next ones,
 which moved those chains to the spine and then put a BUFx8 at each pin, lost the rerouted
 crossing wires to the lower layers of the channels (top-eco-13c -251.3 ps, top-eco-13d
--301.9 ps, top-eco-13e, with resistance-aware layers for the rerouted nets, still routing). The final is therefore the route alone.
+-301.9 ps, top-eco-13e, with resistance-aware layers for the rerouted nets, stopped when its detailed route diverged). The final is therefore the route alone.
 
 The fifteenth pass carries the fixes of that run into the flow: budgets read after the
 parasitics, the edge inputs' border nets kept from timing repair at global route, leaf buffers
