@@ -185,9 +185,12 @@ swaps); 944 nets in the border were kept from timing repair, and hold repair put
 (top-groute-13: 1,041, most of them at the pins). The second route has no overflow and
 1,101,309 um of wire. The stage took 2 hours 43 minutes. The detailed route has not run: the
 ECOs above held the memory until the session's end. The stages ran from a build folder of their
-own on 8f2bfb8; ``top_corners.tcl`` has changed since (923ad0f, the clock leaves' supplies, which
-the global route stage does not call), so its content stamp no longer matches and ``make`` on a
-later checkout reruns the stage unless its stamp is rewritten.
+own on 8f2bfb8. Since then ``top_corners.tcl`` has changed only in ``split_clock_leaves`` (923ad0f,
+the clock leaves' supplies), which split nothing in top-cts-15 and which the global route stage
+does not call, so the clock tree and global route stamps were rewritten for 49658df and their
+databases kept, rather than rerun for the same result. The detailed route and its extraction
+(``make build/rrm_top/6_1_route.spef`` in that folder, on 49658df) were started as the session
+ended; their result is not in this record.
 
 Its global route stage still leaves each edge input's port driving the wire across the row, which
 top-eco-13c showed to be too weak; the pin buffers of top-eco-13d belong in that stage.
