@@ -146,10 +146,12 @@ the worst 30% by slack, as the global route stage does for its critical nets::
 
 Its repair is that of top-eco-13d; only the route differs. Its detailed route did not converge:
 11,721, 1,354 and then 30,865 violations after its first three iterations (about an hour), and
-it was stopped there. No extraction of it exists. Whether the rise comes from the upper layers
-filling up under the resistance-aware assignment, or from the router's third iteration alone,
-was not read; the next attempt should check the incremental route's layer use and congestion
-before the detailed route starts.
+it was stopped there. No extraction of it exists. The incremental global route had not routed
+without overflow: its congestion report, which OpenROAD wrote under the stray name ``}`` in the
+checkout's root rather than under ``reports/``, listed overflows such as a horizontal one on
+``ch_data[166]`` at a capacity of 0. The file was deleted before its entries were counted, and the
+stage does not check the incremental route's overflow; it should, before the detailed route
+starts. How the resistance-aware assignment filled the upper layers was not read.
 
 The fifteenth pass
 ------------------
