@@ -44,9 +44,9 @@
       "+test=spread",
       "+test=dec_toggle",
       "+test=channel15",
-      "+test=core_reset",
+      "+test=core_reset +then=reset_quiet",
       "+test=axi_reset",
-      "+test=ack_fault",
+      "+test=ack_fault +then=abort_full_port",
       "+test=overrun",
       "+test=registers",
       "+test=power_cycle",

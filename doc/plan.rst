@@ -622,35 +622,44 @@ Run                      Checks
 
 Top bench runs:
 
-======================== ================================================================
-Run                      Checks
-======================== ================================================================
-``+test=workload``       eight instances, each fed at full rate by its own channel, ``T``
-                         of 5 to 8 and ``dec_ready`` high, with
-                         ``FIGURE beats_per_kcycle`` per instance
-``+test=latency``        uncontended, ``N`` of 1 (once more with two idle cycles between
-                         passes), 2, 3, 4, 5 and 512, with
-                         ``FIGURE release_latency_cycles`` the largest of them
-``+test=spread``         four codewords on four channels land on four instances, each at
-                         one beat per cycle
-``+test=dec_toggle``     ``dec_ready`` toggled every cycle and then at random, a word taken
-                         in each cycle that it is high, none lost
-``+test=channel15``      channel 15 alone at full rate, to instance 0 and then to all
-                         instances
-``+test=core_reset``     ``rst_n`` alone in mid-traffic, then a beat and a slot request in
-                         the first cycle after, and a checked merge
-``+test=axi_reset``      ``axi_aresetn`` alone in mid-traffic, with the abort,
-                         ``LOST_COUNT`` and ``dec_abort`` checked, an AXI access in the
-                         first cycle after, then power-up and a checked merge
-``+test=ack_fault``      an acknowledge lost while on, then one that never rises, each
-                         followed by a clean power-up and merge
-``+test=power_cycle``    power-down that waits for a drain, then one that runs past
-                         ``PWR_DOWN_TIMEOUT``
-``+test=overrun``        a pass beyond the threshold, stray beats in the quiet time and
-                         length errors, dropped and counted, with the next owner of the
-                         slot id merging correctly
-``+test=registers``      reset value, access and response of each register
-======================== ================================================================
+========================== ================================================================
+Run                        Checks
+========================== ================================================================
+``+test=workload``         eight instances, each fed at full rate by its own channel, ``T``
+                           of 5 to 8 and ``dec_ready`` high, with
+                           ``FIGURE beats_per_kcycle`` per instance
+``+test=latency``          uncontended, ``N`` of 1 (once more with two idle cycles between
+                           passes), 2, 3, 4, 5 and 512, with
+                           ``FIGURE release_latency_cycles`` the largest of them
+``+test=spread``           four codewords on four channels land on four instances, each at
+                           one beat per cycle
+``+test=dec_toggle``       ``dec_ready`` toggled every cycle and then at random, a word taken
+                           in each cycle that it is high, none lost
+``+test=channel15``        channel 15 alone at full rate, to instance 0 and then to all
+                           instances
+``+test=core_reset``       ``rst_n`` alone in mid-traffic, then a beat and a slot request in
+                           the first cycle after, and a checked merge
+``+then=reset_quiet``      after ``+test=core_reset`` in the same run: ``QUIET`` at 400,
+                           ``rst_n`` for four cycles and a request held from the ``RESUME``
+                           write, taken no earlier than ``QUIET`` + 1 cycles after the
+                           internal reset, then the same after an abort
+``+test=axi_reset``        ``axi_aresetn`` alone in mid-traffic, with the abort,
+                           ``LOST_COUNT`` and ``dec_abort`` checked, an AXI access in the
+                           first cycle after, then power-up and a checked merge
+``+test=ack_fault``        an acknowledge lost while on, then one that never rises, each
+                           followed by a clean power-up and merge
+``+then=abort_full_port``  after ``+test=ack_fault`` in the same run: a codeword with words 4
+                           and 5 in its decoder port register when an acknowledge loss, an
+                           AXI reset and a power-down time-out abort it, ``dec_ready`` low
+                           until the instances are on again, then both words, the abort
+                           word, and the instance's next codeword from word 0 on a free port
+``+test=power_cycle``      power-down that waits for a drain, then one that runs past
+                           ``PWR_DOWN_TIMEOUT``
+``+test=overrun``          a pass beyond the threshold, stray beats in the quiet time and
+                           length errors, dropped and counted, with the next owner of the
+                           slot id merging correctly
+``+test=registers``        reset value, access and response of each register
+========================== ================================================================
 
 Our own scripts cover what the sign-off command does not measure:
 

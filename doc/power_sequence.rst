@@ -253,5 +253,6 @@ Checks
   output that reaches always-on logic other than through a clamp whose other input is
   ``clamp_iso_n``. ``tests/check_clamps_test.sh`` runs it on a good netlist and on three broken
   copies.
-- The top's bench covers the acknowledge faults and the grant hold (``+test=ack_fault``,
-  ``+test=axi_reset``, ``+test=core_reset``, ``+test=power_cycle``).
+- The top's bench covers the acknowledge faults, the abort word and the grant hold
+  (``+test=ack_fault`` with ``+then=abort_full_port``, ``+test=axi_reset``, ``+test=core_reset``
+  with ``+then=reset_quiet``, ``+test=power_cycle``).

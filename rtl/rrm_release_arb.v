@@ -54,7 +54,9 @@ module rrm_release_arb (
   reg  [7:0]    pick_1;
   reg  [7:0]    take_0;
   reg  [7:0]    take_1;
+  reg  [1:0]    abort_owed;
   reg  [1:0]    abort_push;
+  reg  [1:0]    abort_owed_q;   // an abort came while the port was locked, its word not yet pushed
   reg  [277:0]  take_word;
   reg  [5:0]    take_inst;
   reg  [285:0]  push_data;
@@ -135,10 +137,13 @@ module rrm_release_arb (
     pick_0 = port_free[0] ? first_pick : 8'd0;
     pick_1 = port_free[1] ? (port_free[0] ? second_pick : first_pick) : 8'd0;
 
-    take_0 = (owner_hot_0 & collect_valid & {8{inst_on & port_space[0]}}) | pick_0;
-    take_1 = (owner_hot_1 & collect_valid & {8{inst_on & port_space[1]}}) | pick_1;
+    take_0 = (owner_hot_0 & collect_valid & {8{inst_on & port_space[0] & ~abort_owed_q[0]}}) | pick_0;
+    take_1 = (owner_hot_1 & collect_valid & {8{inst_on & port_space[1] & ~abort_owed_q[1]}}) | pick_1;
 
-    abort_push = locked & {2{~inst_on}} & port_space;
+    // A locked port owes its abort word from the abort until the word is pushed, however long
+    // its register stays full, and stays locked with its takes held until then.
+    abort_owed = locked & ({2{~inst_on}} | abort_owed_q);
+    abort_push = abort_owed & port_space;
   end
 
   // The collection buffers clear while the instances are off and keep nothing that a pop of that
@@ -151,9 +156,9 @@ module rrm_release_arb (
 
   always @(*) begin
     free_if_on = ~locked & port_space;
-    pop_0 = (owner_hot_0 & collect_valid & {8{port_space[0]}})
+    pop_0 = (owner_hot_0 & collect_valid & {8{port_space[0] & ~abort_owed_q[0]}})
           | (free_if_on[0] ? first_pick : 8'd0);
-    pop_1 = (owner_hot_1 & collect_valid & {8{port_space[1]}})
+    pop_1 = (owner_hot_1 & collect_valid & {8{port_space[1] & ~abort_owed_q[1]}})
           | (free_if_on[1] ? (free_if_on[0] ? second_pick : first_pick) : 8'd0);
   end
 
@@ -192,10 +197,12 @@ module rrm_release_arb (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      owner_hot_0 <= 8'd0;
-      owner_hot_1 <= 8'd0;
-      above_last  <= 8'd0;
+      owner_hot_0  <= 8'd0;
+      owner_hot_1  <= 8'd0;
+      above_last   <= 8'd0;
+      abort_owed_q <= 2'd0;
     end else begin
+      abort_owed_q <= abort_owed & ~port_space;
       if (abort_push[0]) begin
         owner_hot_0 <= 8'd0;
       end else if (|take_0) begin

@@ -179,8 +179,9 @@ module rrm_slot_alloc (
   generate
     for (gen_a = 0; gen_a < 16; gen_a = gen_a + 1) begin : g_slot
       always @(posedge clk) begin
+        // rst_n frees every slot, so each id's quiet time counts from the end of the reset.
         if (!rst_n) begin
-          quiet_q[12*gen_a +: 12] <= 12'd0;
+          quiet_q[12*gen_a +: 12] <= quiet;
           slot_first[gen_a]       <= 1'b1;
           slot_final[gen_a]       <= 1'b0;
         end else begin

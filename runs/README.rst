@@ -145,3 +145,5 @@ Records:
 - ``top_pass15.rst``: the port budgets' reference register, the ECOs top-eco-13c to 13e on the
   thirteenth route, and the fifteenth pass to its global route.
 - ``release_1_0.rst``: release 1.0, its verdicts, figures and what was not done.
+- ``top_abort_quiet.rst``: the top's abort word behind a full decoder port and the quiet time
+  after ``rst_n``, with the bench runs before and after the repair.

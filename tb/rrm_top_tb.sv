@@ -48,6 +48,7 @@ module rrm_top_tb;
   typedef enum int {PW_OFF, PW_ON, PW_UNSURE} power_view_t;
   typedef enum int {DEC_HIGH, DEC_LOW, DEC_TOGGLE, DEC_RANDOM} dec_mode_t;
   typedef enum int {SW_NORMAL, SW_NEVER, SW_DROP, SW_DIP} switch_mode_t;
+  typedef enum int {CAUSE_ACK_LOST, CAUSE_AXI_RESET, CAUSE_DOWN_TIMEOUT} abort_cause_t;
 
   typedef struct {
     logic [3:0] slot;
@@ -210,7 +211,7 @@ module rrm_top_tb;
   slot_state_t slot_state[16];
   int free_cycle[16];
   int free_uncertainty[16];
-  bit quiet_optional[16];               // freed by rst_n: quiet from either end of the reset, or none
+  int free_quiet[16];                   // QUIET at the free, kept if QUIET is written later
   slot_record owner[16];
   int free_events = 0;
   int words_checked = 0;
@@ -291,6 +292,7 @@ module rrm_top_tb;
   int core_high_edges = 0;
   bit core_wait_ready = 1'b0;
   int core_ready_cycle = -1;
+  int core_reset_end = -1;
 
   // register shadow
   logic [31:0] reg_ctrl = 32'h0;
@@ -469,7 +471,7 @@ module rrm_top_tb;
     end
     age = cycle - free_cycle[s];
     slack = free_uncertainty[s] + QUIET_MARGIN;
-    quiet = quiet_cycles();
+    quiet = free_quiet[s];
     options = 0;
     if (age <= slack) begin
       options |= 1;
@@ -477,7 +479,7 @@ module rrm_top_tb;
     if (age < quiet + slack) begin
       options |= 2;
     end
-    if (age >= quiet - slack || quiet_optional[s]) begin
+    if (age >= quiet - slack) begin
       options |= 4;
     end
     return options;
@@ -584,11 +586,12 @@ module rrm_top_tb;
   endfunction
 
   // MODEL EVENTS
-  function automatic void free_slot(input int s, input int uncertainty, input bit optional_quiet);
+  // An AXI reset returns QUIET to its reset value before the abort that it causes frees the slots
+  function automatic void free_slot(input int s, input int uncertainty);
     slot_state[s] = SLOT_FREE;
     free_cycle[s] = cycle;
     free_uncertainty[s] = uncertainty;
-    quiet_optional[s] = optional_quiet;
+    free_quiet[s] = (axi_aresetn === 1'b1) ? quiet_cycles() : int'(32'h40);
   endfunction
 
   // An abort frees and counts every active slot. Beats around it may be merged or dropped.
@@ -609,7 +612,7 @@ module rrm_top_tb;
         lost_count++;
         owner[s].aborted = 1'b1;
         owner[s].abort_cycle = cycle;
-        free_slot(s, ABORT_UNCERTAINTY, 1'b0);
+        free_slot(s, ABORT_UNCERTAINTY);
       end
     end
   endfunction
@@ -619,7 +622,7 @@ module rrm_top_tb;
       if (owner[s] != null && slot_state[s] != SLOT_FREE) begin
         owner[s].released = 1'b1;
       end
-      free_slot(s, 0, 1'b1);
+      free_slot(s, 0);
     end
     for (int k = 0; k < 2; k++) begin
       if (port_busy[k]) begin
@@ -772,7 +775,7 @@ module rrm_top_tb;
       port_busy[k] = 1'b0;
       record.released = 1'b1;
       if (!record.aborted) begin
-        free_slot(int'(s), 0, 1'b0);
+        free_slot(int'(s), 0);
         free_events++;
       end
     end
@@ -805,14 +808,17 @@ module rrm_top_tb;
       core_high_edges++;
       core_low_edges = 0;
       core_live = 1'b1;
-      if (core_high_edges == 1) begin
+
+      // rst_n frees every slot at the end of the internal reset, the second edge with rst_n high
+      if (core_high_edges == 2) begin
+        core_reset_end = cycle;
         /*verilator unroll_disable*/
         for (int s = 0; s < 16; s++) begin
-          if (slot_state[s] == SLOT_FREE && quiet_optional[s]) begin
-            free_cycle[s] = cycle;
-          end
+          free_cycle[s] = cycle;
+          free_quiet[s] = quiet_cycles();
         end
       end
+
       if (core_wait_ready) begin
         if (ch_ready != '0 || slot_req_ready || slot_gnt_valid || dec_valid != '0) begin
           if (ch_ready != 16'hFFFF) begin
@@ -3103,8 +3109,218 @@ module rrm_top_tb;
     check_counters("random");
   endtask
 
+  // One codeword stalls with words 4 and 5 in its decoder port register when the abort comes, and
+  // dec_ready stays low until the instances are on again. The abort word has to wait for space,
+  // and the port must be free for the next codeword of that instance. With queue_next that
+  // codeword is granted and waits in the collection buffer before dec_ready rises.
+  task automatic full_port_abort(input abort_cause_t cause, input bit queue_next, inout int home_instance);
+    slot_record record;
+    slot_record next_record;
+    int id;
+    int next_id;
+    int port;
+    int aborts_before;
+    int write_axi;
+    int guard;
+    logic [31:0] value;
+    request_slot(1, id);
+    if (home_instance >= 0 && id / 2 != home_instance) begin
+      fail($sformatf("bench: slot %0d granted, expected a slot of instance %0d", id, home_instance));
+    end
+    home_instance = id / 2;
+    record = owner[id];
+    stall_decoder_after(4);
+    ports_go();
+    send_codeword(0, id, 1, 16);
+    wait_port_holding(record);
+    cycles(20);
+    port = (port_busy[0] && port_record[0] == record) ? 0 : 1;
+    if (!dec_valid[port] || dec_word[port * 9 +: 9] != 9'd4) begin
+      fail($sformatf("bench: decoder port %0d does not hold word 4 of slot %0d", port, id));
+    end
+
+    // abort
+    case (cause)
+      CAUSE_ACK_LOST: begin
+        axi_step();
+        switch_mode = SW_DROP;
+        set_grants(PW_UNSURE);
+        set_beats(PW_UNSURE);
+        pwr_req_expect = 2;
+        model_abort();
+      end
+      CAUSE_AXI_RESET: begin
+        axi_step();
+        axi_aresetn = 1'b0;
+        set_grants(PW_UNSURE);
+        set_beats(PW_UNSURE);
+        pwr_req_expect = 2;
+        model_abort();
+        cycles(2 * ABORT_UNCERTAINTY);
+        axi_step();
+        axi_aresetn = 1'b1;
+      end
+      CAUSE_DOWN_TIMEOUT: begin
+        axi_write(ADDR_PWR_DOWN_TIMEOUT, 32'd48);
+        set_grants(PW_UNSURE);
+        pwr_req_expect = 2;
+        axi_write(ADDR_PWR_CTRL, 32'h0);
+        write_axi = last_w_fire_axi;
+        guard = 0;
+        while (req_fall_axi < write_axi) begin
+          axi_step();
+          guard++;
+          if (guard > 200) begin
+            fail("power-down time-out never aborted");
+          end
+        end
+        set_beats(PW_UNSURE);
+        model_abort();
+      end
+    endcase
+    cycles(2 * ABORT_UNCERTAINTY);
+    set_grants(PW_OFF);
+    set_beats(PW_OFF);
+    wait_pwr_state(PS_OFF, 50, value);
+    pwr_req_expect = 0;
+    switch_mode = SW_NORMAL;
+
+    // power up with the hold still set, then take the held words
+    power_up(1'b0);
+    if (queue_next) begin
+      resume();
+      request_slot(1, next_id);
+      if (next_id / 2 != home_instance) begin
+        fail($sformatf("bench: slot %0d granted, expected a slot of instance %0d", next_id, home_instance));
+      end
+      next_record = owner[next_id];
+      send_codeword(0, next_id, 1, 16);
+      wait_channels_idle();
+      cycles(30);
+    end
+    // The strict rate check fails at the first edge that the busy port idles with dec_ready high,
+    // which is where a lost abort word shows.
+    aborts_before = abort_words;
+    strict_dec_rate = 1'b1;
+    ports_go();
+    wait_released(record, 10);
+    strict_dec_rate = 1'b0;
+    if (record.words_taken != 6 || abort_words != aborts_before + 1) begin
+      fail($sformatf("bench: slot %0d ended with %0d words and %0d abort words, expected 6 and 1", id,
+                     record.words_taken, abort_words - aborts_before));
+    end
+    $display("%s: port %0d gave words 4 and 5 of slot %0d after the power-up, then its abort word at cycle %0d",
+             cause.name(), port, id, cycle);
+    if (queue_next) begin
+      wait_released(next_record);
+    end else begin
+      resume();
+    end
+  endtask
+
+  // The three abort causes in turn, each round's codeword on the instance that the last one aborted
+  task automatic test_abort_full_port();
+    int home_instance;
+    if (pw_grants != PW_ON) begin
+      power_up();
+    end
+    if (hold_on) begin
+      resume();
+    end
+    home_instance = -1;
+    full_port_abort(CAUSE_ACK_LOST, 1'b0, home_instance);
+    full_port_abort(CAUSE_AXI_RESET, 1'b0, home_instance);
+    full_port_abort(CAUSE_DOWN_TIMEOUT, 1'b1, home_instance);
+    check_counters("abort_full_port");
+  endtask
+
+  // rst_n frees every id at the end of the internal reset, and a request takes one from QUIET + 1
+  // cycles after that. An abort that frees all 16 ids is the control case.
+  task automatic test_reset_quiet();
+    int ids[15];
+    int id;
+    int resumes_before;
+    int free_edge;
+    int waited;
+    slot_record record;
+    logic [31:0] value;
+    if (pw_grants != PW_ON) begin
+      power_up();
+    end
+    if (hold_on) begin
+      resume();
+    end
+    ports_go();
+    axi_write(ADDR_QUIET, 32'h190);
+    cycles(10);
+
+    // core reset, then RESUME with a request waiting
+    resumes_before = resumes_lost;
+    rst_n = 1'b0;
+    chan_flush();
+    model_core_reset();
+    cycles(4);
+    rst_n = 1'b1;
+    request(2);
+    resume();
+    if (resumes_lost != resumes_before) begin
+      fail("bench: RESUME write inside the core reset");
+    end
+    take_grant(id);
+    waited = req_accept_cycle - core_reset_end;
+    $display("core reset: request taken %0d cycles after the internal reset ended at cycle %0d", waited,
+             core_reset_end);
+    if (waited < quiet_cycles() + 1) begin
+      fail($sformatf("request taken %0d cycles after the core reset with QUIET %0d", waited, quiet_cycles()));
+    end
+
+    // abort with every slot busy
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 15; n++) begin
+      request(2);
+    end
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 15; n++) begin
+      take_grant(ids[n]);
+    end
+    axi_step();
+    switch_mode = SW_DROP;
+
+    // The pin falls at the next axi_aclk edge, isolation comes on at the third edge after it and
+    // the slots are freed one clk cycle later.
+    free_edge = cycle + 2 + 6 + 1;
+    set_grants(PW_UNSURE);
+    set_beats(PW_UNSURE);
+    pwr_req_expect = 2;
+    model_abort();
+    cycles(2 * ABORT_UNCERTAINTY);
+    set_grants(PW_OFF);
+    set_beats(PW_OFF);
+    wait_pwr_state(PS_OFF, 50, value);
+    pwr_req_expect = 0;
+    switch_mode = SW_NORMAL;
+    power_up(1'b0);
+    request(2);
+    resume();
+    take_grant(id);
+    waited = req_accept_cycle - free_edge;
+    $display("abort: request taken %0d cycles after the slots were freed at cycle %0d", waited, free_edge);
+    if (waited < quiet_cycles() + 1) begin
+      fail($sformatf("request taken %0d cycles after the abort with QUIET %0d", waited, quiet_cycles()));
+    end
+
+    record = owner[id];
+    send_codeword(0, id, 2, 8);
+    wait_released(record);
+    check_counters("reset_quiet");
+  endtask
+
   // MAIN
+  // A run names one test, and +then can name a second that goes on from the state the first
+  // leaves, with no reset between them.
   bit bench_started = 1'b0;
+  string next_test = "";
+  event test_switch;
 
   initial begin
     inc_model = new();
@@ -3113,7 +3329,7 @@ module rrm_top_tb;
       slot_state[s] = SLOT_FREE;
       free_cycle[s] = 0;
       free_uncertainty[s] = 0;
-      quiet_optional[s] = 1'b1;
+      free_quiet[s] = quiet_cycles();
       owner[s] = null;
     end
     /*verilator unroll_disable*/
@@ -3135,6 +3351,7 @@ module rrm_top_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    void'($value$plusargs("then=%s", next_test));
 
     rst_n = 1'b0;
     axi_aresetn = 1'b0;
@@ -3154,12 +3371,37 @@ module rrm_top_tb;
     cycles(8);
 
     bench_started = 1'b1;
-    if (!(test_name inside {"workload", "latency", "spread", "dec_toggle", "channel15", "core_reset", "axi_reset",
-                            "ack_fault", "overrun", "registers", "power_cycle", "random"})) begin
+    if (!known_test(test_name)) begin
       fail($sformatf("unknown test %s", test_name));
     end
-
+    if (next_test != "" && !known_test(next_test)) begin
+      fail($sformatf("unknown test %s", next_test));
+    end
   end
+
+  function automatic bit known_test(input string name);
+    return name inside {"workload", "latency", "spread", "dec_toggle", "channel15", "core_reset", "axi_reset",
+                        "ack_fault", "overrun", "registers", "power_cycle", "random", "abort_full_port",
+                        "reset_quiet"};
+  endfunction
+
+  task automatic wait_turn(input string name);
+    wait (bench_started);
+    while (test_name != name) begin
+      @(test_switch);
+    end
+  endtask
+
+  task automatic test_done();
+    if (next_test != "") begin
+      $display("%s done at cycle %0d, %s follows", test_name, cycle, next_test);
+      test_name = next_test;
+      next_test = "";
+      -> test_switch;
+    end else begin
+      bench_end();
+    end
+  endtask
 
   task automatic bench_end();
     cycles(20);
@@ -3174,98 +3416,86 @@ module rrm_top_tb;
 
   // Each test stands in its own process to keep the generated code of each one small
   initial begin
-    wait (bench_started);
-    if (test_name == "workload") begin
-      test_workload();
-      bench_end();
-    end
+    wait_turn("workload");
+    test_workload();
+    test_done();
   end
 
   initial begin
-    wait (bench_started);
-    if (test_name == "latency") begin
-      test_latency();
-      bench_end();
-    end
+    wait_turn("latency");
+    test_latency();
+    test_done();
   end
 
   initial begin
-    wait (bench_started);
-    if (test_name == "spread") begin
-      test_spread();
-      bench_end();
-    end
+    wait_turn("spread");
+    test_spread();
+    test_done();
   end
 
   initial begin
-    wait (bench_started);
-    if (test_name == "dec_toggle") begin
-      test_dec_toggle();
-      bench_end();
-    end
+    wait_turn("dec_toggle");
+    test_dec_toggle();
+    test_done();
   end
 
   initial begin
-    wait (bench_started);
-    if (test_name == "channel15") begin
-      test_channel15();
-      bench_end();
-    end
+    wait_turn("channel15");
+    test_channel15();
+    test_done();
   end
 
   initial begin
-    wait (bench_started);
-    if (test_name == "core_reset") begin
-      test_core_reset();
-      bench_end();
-    end
+    wait_turn("core_reset");
+    test_core_reset();
+    test_done();
   end
 
   initial begin
-    wait (bench_started);
-    if (test_name == "axi_reset") begin
-      test_axi_reset();
-      bench_end();
-    end
+    wait_turn("axi_reset");
+    test_axi_reset();
+    test_done();
   end
 
   initial begin
-    wait (bench_started);
-    if (test_name == "ack_fault") begin
-      test_ack_fault();
-      bench_end();
-    end
+    wait_turn("ack_fault");
+    test_ack_fault();
+    test_done();
   end
 
   initial begin
-    wait (bench_started);
-    if (test_name == "overrun") begin
-      test_overrun();
-      bench_end();
-    end
+    wait_turn("overrun");
+    test_overrun();
+    test_done();
   end
 
   initial begin
-    wait (bench_started);
-    if (test_name == "registers") begin
-      test_registers();
-      bench_end();
-    end
+    wait_turn("registers");
+    test_registers();
+    test_done();
   end
 
   initial begin
-    wait (bench_started);
-    if (test_name == "power_cycle") begin
-      test_power_cycle();
-      bench_end();
-    end
+    wait_turn("power_cycle");
+    test_power_cycle();
+    test_done();
   end
 
   initial begin
-    wait (bench_started);
-    if (test_name == "random") begin
-      test_random();
-      bench_end();
-    end
+    wait_turn("random");
+    test_random();
+    test_done();
+  end
+
+  initial begin
+    wait_turn("abort_full_port");
+    test_abort_full_port();
+    test_done();
+  end
+
+  initial begin
+    wait_turn("reset_quiet");
+    test_reset_quiet();
+    test_done();
   end
 endmodule

@@ -1,4 +1,5 @@
-// Reference copy of rrm_release_arb as of commit 70b5c23, for tests/equivalence.
+// Reference copy of rrm_release_arb as of commit 70b5c23, for tests/equivalence, with the abort
+// word that a locked port owes until it is pushed, as in the RTL.
 // Release path: eight collection buffers served round-robin onto the two decoder ports.
 module ref_release_arb (
   input             clk,
@@ -55,7 +56,9 @@ module ref_release_arb (
   reg  [7:0]    pick_1;
   reg  [7:0]    take_0;
   reg  [7:0]    take_1;
+  reg  [1:0]    abort_owed;
   reg  [1:0]    abort_push;
+  reg  [1:0]    abort_owed_q;
   reg  [277:0]  take_word;
   reg  [5:0]    take_inst;
   reg  [285:0]  push_data;
@@ -136,10 +139,11 @@ module ref_release_arb (
     pick_0 = port_free[0] ? first_pick : 8'd0;
     pick_1 = port_free[1] ? (port_free[0] ? second_pick : first_pick) : 8'd0;
 
-    take_0 = (owner_hot_0 & collect_valid & {8{inst_on & port_space[0]}}) | pick_0;
-    take_1 = (owner_hot_1 & collect_valid & {8{inst_on & port_space[1]}}) | pick_1;
+    take_0 = (owner_hot_0 & collect_valid & {8{inst_on & port_space[0] & ~abort_owed_q[0]}}) | pick_0;
+    take_1 = (owner_hot_1 & collect_valid & {8{inst_on & port_space[1] & ~abort_owed_q[1]}}) | pick_1;
 
-    abort_push = locked & {2{~inst_on}} & port_space;
+    abort_owed = locked & ({2{~inst_on}} | abort_owed_q);
+    abort_push = abort_owed & port_space;
   end
 
   assign collect_pop = take_0 | take_1;
@@ -177,10 +181,12 @@ module ref_release_arb (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      owner_hot_0 <= 8'd0;
-      owner_hot_1 <= 8'd0;
-      above_last  <= 8'd0;
+      owner_hot_0  <= 8'd0;
+      owner_hot_1  <= 8'd0;
+      above_last   <= 8'd0;
+      abort_owed_q <= 2'd0;
     end else begin
+      abort_owed_q <= abort_owed & ~port_space;
       if (abort_push[0]) begin
         owner_hot_0 <= 8'd0;
       end else if (|take_0) begin

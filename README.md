@@ -160,6 +160,14 @@ its pass came out of the tree worse (top-cts-14, -90.8 ps) while the thirteenth 
 had repaired the reset path (top-groute-13). None changes an output in any cycle; `make function`
 and the four-state simulation pass on each, and on the reverted RTL.
 
+Two repairs came from failing tests of the top's bench (`runs/top_abort_quiet.rst`). A decoder
+port now owes its abort word from the abort until its register has space, with its takes and
+collection pops held, so a register that `dec_ready` keeps full until the instances are on again
+no longer loses the word (`+then=abort_full_port`). The slot allocator's core reset loads `QUIET`
+into every id, so an id freed by `rst_n` is quiet from the end of the internal reset
+(`+then=reset_quiet`). Both change outputs only in those cases. `make function`, `make
+equivalence` and the four-state simulation pass on them.
+
 ## Using the repository
 
 | Command | What it does |
