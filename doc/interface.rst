@@ -103,11 +103,15 @@ AXI4-Lite slave (``axi_aclk``)
 ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``,
 ``axi_araddr[11:0]``, ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``.
 
-- A write is taken when address and data are both valid and no response is waiting.
-  ``axi_awready`` and ``axi_wready`` rise together for that one cycle, and ``axi_bvalid`` follows
-  in the next cycle.
-- A read is taken when no read data is waiting, and ``axi_rvalid`` follows in the next cycle.
+- ``axi_awready`` and ``axi_wready`` rise together for one cycle, the cycle after address and
+  data are both seen valid with no response waiting. The write is taken in that cycle, and
+  ``axi_bvalid`` follows in the next cycle.
+- ``axi_arready`` is high while no read data is waiting. A read is taken when it meets
+  ``axi_arvalid``, and ``axi_rvalid`` follows in the next cycle.
+- Both rules hold from the first cycle after the register domain's reset.
 - Address bits ``[1:0]`` are ignored. Byte strobes apply to every RW register.
+- Bits outside a register's fields read 0 and ignore writes. Reads of mapped registers, ``RESUME``
+  included, answer ``OKAY``.
 - An unmapped address reads 0 and answers ``SLVERR`` (2'b10). A write to it, or to a read-only
   register, changes nothing and answers ``SLVERR``, except the write-to-clear counters below,
   which answer ``OKAY``.
@@ -134,7 +138,8 @@ the clock named.
 Offset      Name                 Access Reset      Fields
 =========== ==================== ====== ========== ==================================================
 0x000       ``CTRL``             RW     0x0        [0] ``cg_force``: holds every activity gate open
-0x004       ``STATUS``           RO     0x0        [15:0] slot busy, one bit per slot id;
+0x004       ``STATUS``           RO     0x0        [15:0] slot busy, from the grant until the slot is
+                                                   freed, one bit per slot id;
                                                    [16] instances on; [17] grant hold
 0x008       ``PWR_CTRL``         RW     0x0        [0] ``on``: 1 asks for power-up, 0 for power-down.
                                                    A write also clears the sticky bits of ``PWR_STATUS``
@@ -164,16 +169,20 @@ Power states in ``PWR_STATUS[2:0]``:
 Code  State       Meaning
 ===== =========== ==========================================================================
 0     OFF         request low, isolation on, instances in reset, root clock gates closed
-1     WAIT_ACK    request high, waiting for the acknowledge (time-out ``PWR_ACK_TIMEOUT``)
+1     WAIT_ACK    request high, waiting for the acknowledge. The request falls exactly
+                  ``PWR_ACK_TIMEOUT`` cycles after entry
 2     SETTLE      acknowledge seen, counting ``PWR_SETTLE``, the acknowledge watched
 3     RESET       root clock gates open, instances in reset for 4 ``axi_aclk`` cycles, then
                   reset released for 2 more with isolation still on
 4     ON          isolation off, slots granted
-5     DRAIN       power-down asked, no new grants, waiting for every slot to be free
-                  (time-out ``PWR_DOWN_TIMEOUT``)
+5     DRAIN       power-down asked, no new grants, waiting for every slot to be free. Ends by
+                  time-out exactly ``PWR_DOWN_TIMEOUT`` cycles after entry
 6     WAIT_LOW    isolation on, instances in reset, gates closed, request low, waiting for
                   the acknowledge to fall
 ===== =========== ==========================================================================
+
+A time-out value of 0 acts as 1. A slot reads free in ``STATUS[15:0]`` from the second ``clk`` edge
+after its last word is taken, and DRAIN ends at the first ``axi_aclk`` edge from then on.
 
 ``cg_force`` opens the instances' root clock gates while their clocks are on, and every gate inside
 the instances. The gates of the top's buffer entries are load enables, which clock an entry only when
@@ -219,11 +228,14 @@ quiet time has run out. The grant names:
 
 1. a free slot of an instance with no accumulating or draining slot, the lowest such instance
    first, and within it local slot 0 first;
-2. otherwise the free slot that was freed longest ago.
+2. otherwise the free slot that was freed longest ago. The order among slots freed in the same
+   cycle is free.
 
 A granted slot accumulates with threshold ``slot_req_passes + 1``. Its final beat starts the drain
 (draining). It is freed when its last word is accepted at a decoder port, or by an abort or
-``rst_n``. It then stays quiet for ``QUIET`` cycles.
+``rst_n``. It then stays quiet: a request can take it from ``QUIET`` + 1 cycles after the free. A
+last word frees its slot one cycle after its transfer, and an abort one ``clk`` cycle after isolation
+comes on. ``rst_n`` frees every slot at the end of the internal reset.
 
 Grant hold. A slot freed by an abort or by ``rst_n`` may still have passes on their way from a
 sequencer that was never told, and the quiet time is far too short to outlast them (a codeword
@@ -239,14 +251,19 @@ is in reset is lost.
 Release and decoder ports
 -------------------------
 
-A draining slot sends words 0 to ``N-1`` in order. Both decoder ports serve the instances
-round-robin. A port stays with one codeword from word 0 to its last word, so the words of one
+A draining slot sends words 0 to ``N-1`` in order. Both decoder ports share one round-robin order
+over the instances, and a port picks its next codeword once it has taken the last word of the
+current one into its two-entry register. A port stays with one codeword from word 0 to its last word, so the words of one
 codeword never split over the two ports and never interleave with another codeword's on one port.
 Two instances that want the same free port in the same cycle are served in round-robin order. The
 two ports may carry words of two codewords in the same cycle.
 
 Without contention, the first word of a codeword reaches ``dec_valid`` at most 12 ``clk`` cycles
-after the last beat of its final pass is accepted at ``ch_valid``/``ch_ready``.
+after the last beat of its final pass is accepted at ``ch_valid``/``ch_ready``. Without contention
+means that no beat is queued ahead of the final beat between ``ch_ready`` and the instance's
+pipeline, and a decoder port is free. A queue that earlier contention left in the channel's skid
+register, the crossbar or the ingress FIFO lasts while the channel sends at full rate, and adds a
+cycle per queued beat.
 
 Modes and resets
 ----------------
@@ -278,10 +295,14 @@ output at 0 from that same edge. One ``clk`` cycle later, in the core, every acc
 draining slot is freed and counted in ``LOST_COUNT``, the crossbar and collection
 buffers are emptied, and a decoder port that holds a codeword ends it with one word that has
 ``dec_last`` and ``dec_abort`` set, zero data, and the next word index. Beats that arrive while the
-instances are off are dropped and counted. Slot requests wait.
+instances are off are dropped and counted. So is a beat accepted before the abort that has not yet
+passed the drop decision beside its arbiter. A beat already past it is lost without a count. Slot
+requests wait.
 
-A word already shown on ``dec_valid`` when an abort comes stays until it is taken. If it was not the
-codeword's last word, the abort word follows it with the next index. Taking a word after an abort
+The words already in a decoder port's two-entry register when an abort comes are delivered. If the
+last of them is not its codeword's last word, the abort word follows it with the next index. A
+codeword whose last word is already in that register is delivered whole and still counted in
+``LOST_COUNT``. Taking a word after an abort
 frees nothing, so an id that has been granted again is not freed by its old owner's word.
 
 After an abort, firmware must stop the sequencer's passes for every codeword that did not end at a
@@ -388,4 +409,10 @@ Slot request after an abort or ``rst_n``    Waits until the grant hold is releas
                                             ``RESUME`` write, then for the quiet time.
 Acknowledge never rises                     After ``PWR_ACK_TIMEOUT`` the request is dropped, the
                                             state returns to OFF and ``PWR_STATUS[8]`` is set.
+``QUIET`` written while ids are quiet       Ids already quiet keep the value of their free.
+``PWR_SETTLE``, ``PWR_ACK_TIMEOUT`` or      The count in progress is compared with the new value
+``PWR_DOWN_TIMEOUT`` written while it       from the edge after the write.
+counts
+``INC[p]`` written while beats of pass      The beats take the new pair from one beat on, in
+``p`` flow                                  order. Earlier beats keep the old pair.
 =========================================== ====================================================

@@ -42,10 +42,11 @@ Top units
   after the crossbar and travels with the beat, so the instances keep no copy and lose nothing when
   they are switched off.
 - ``rrm_release_arb`` takes the eight release buses, each through its clamps into a two-entry
-  collection buffer at the instance's edge, and serves both decoder ports round-robin. Each decoder
-  port register is a two-entry buffer whose head register drives the port's word pins with no
-  logic behind it and reads zero while it is empty, so ``dec_ready`` ends there and ``rel_ready``
-  leaves the top from a flop; only ``dec_valid`` takes the core reset's gate.
+  collection buffer at the instance's edge, and serves both decoder ports in one round-robin order
+  over the instances. Each decoder port register is a two-entry buffer whose head register drives
+  the port's word pins with no logic behind it and reads zero while it is empty, so ``dec_ready``
+  ends there and ``rel_ready`` leaves the top from a flop; only ``dec_valid`` takes the core
+  reset's gate.
 - ``rrm_axi_regs`` is the AXI4-Lite slave and register file.
 - ``rrm_power_ctrl`` runs the switch handshake and drives isolation, the instances' reset and their
   root clock gates.
@@ -85,9 +86,9 @@ Slot lifecycle
    and the slot turns draining at the allocator, which drops later beats to it.
 4. When the final beat reaches the head of the ingress FIFO, the instance starts the drain. If the
    other slot is draining, this one waits for that drain to end. The ingress is not held meanwhile.
-5. The slot is freed when its last word is accepted at a decoder port. It then stays quiet for
-   ``QUIET`` cycles, so that stray beats of its last owner are dropped rather than merged into the
-   next codeword.
+5. The slot is freed when its last word is accepted at a decoder port. It then stays quiet for the
+   time that ``QUIET`` sets (interface specification, Slot allocation), so that stray beats of its
+   last owner are dropped rather than merged into the next codeword.
 
 Read-add-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~
