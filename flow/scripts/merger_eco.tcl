@@ -123,6 +123,9 @@ report_corner_slacks "eco, routed"
 # behind a BUFx10. Where a load breaks the limit, the loads beyond the SRAMs get a buffer in that
 # band, halfway across, which halves the wire on either side and puts the route's real path into
 # the estimate.
+# The band buffer's input leg gets a BUFx4f beside the driver. Repair read that leg from placement
+# estimates, and in merger-signoff-11 a NAND2x1 and a flop's QN output left on it reached 383 ps
+# and 362 ps at SS on 21 to 23 fF of routed wire.
 # Repair aims 10% under the library's 320 ps, so that no net is left within a few percent of the
 # limit: merger-signoff-7 failed on one load at 323.3 ps (net _11550_), which this session had
 # seen at 317.1 ps and left alone. The lower limit holds in this session only.
@@ -155,6 +158,10 @@ foreach net $long_nets {
   set pins [lmap iterm $far {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins -location $place \
     -buffer_name wirebuf_eco_ -net_name wirenet_eco_
+  set band [[[[lindex $far 0] getNet] getFirstOutput] getInst]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins [$band getName]/A] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name legbuf_eco_ -net_name legnet_eco_
   puts "eco: [llength $far] loads of [$net getName] on a buffer at ($place)"
 }
 report_corner_slacks "eco, long nets buffered"
@@ -171,9 +178,10 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # Hold is repaired with 25 ps to spare, keeping 10 ps of setup. Flat timing at the top reads hold
 # inside the block 4 to 6 ps worse than the block alone, and the clock nets that the sink buffers
 # change are routed again, with up to 12 fF more or less wire from one route to the next: with a
-# margin of 15 ps the partition signed off at +3.2 ps at FF (merger-signoff-9). The hold buffers
-# load their drivers, so slew is repaired once more (merger-closure-8 left five pins up to
-# 328.5 ps).
+# margin of 15 ps the partition signed off at +3.2 ps at FF (merger-signoff-9). A margin of 40 ps
+# took 1,550 hold buffers, and the route of the 11,503 nets that they touched cost 26.8 ps of
+# setup (merger-signoff-13: +13.4 ps before it, -13.4 ps after). The hold buffers load their
+# drivers, so slew is repaired once more (merger-closure-8 left five pins up to 328.5 ps).
 repair_timing -hold -hold_margin 25 -setup_margin 10 -max_buffer_percent 40
 repair_design -slew_margin 20
 

@@ -1,0 +1,74 @@
+The partition rebuilt from an empty build folder
+================================================
+
+The build folder was lost with its host, so the partition was built again from its committed
+inputs, whose content is that of merger-signoff-10. On this host the runs did not repeat it.
+Synthesis gave the same 19,235 cells, but placement differs (19,252 cells at +128.6 ps against
+19,227 at +137.8 ps in merger-place-5), and every stage after it differs with it.
+
+merger-signoff-11
+-----------------
+
+The whole sign-off run on the rebuilt final database (``make merger-signoff``) failed::
+
+   FAIL  electrical   11 of 13 items passed, 116 s
+           fail slew/func/SS: 5 pins over; worst wirebuf_eco_5854/A 0.3833 ns (at most 0.32), wirebuf_eco_5852/A 0.3625 ns (at most 0.32)
+   FAIL  record       24 of 25 items passed, 0 s
+           fail wire_length_um: 1.8884e+05, recorded as 1.9602e+05 (within 3.92e+03)
+   SIGNOFF FAIL rrm_merger (not signed off): 27 passed; failed: electrical, record; ...
+
+Both slow pins are inputs of the ECO's band buffers, the BUFx12f that it puts above the middle
+SRAMs on a net that crosses them. The nets that feed them are the input legs, about 60 um from
+the driver, and their drivers were weak: a NAND2x1 (``_10626_``, 22.4 fF) and a flop's ``QN``
+output that also drives two near loads (``_01144_``, 25.4 fF, whose near loads are the other three
+pins over). The ECO's slew repair saw these legs on placement estimates and left them under its
+288 ps aim. The record check fails because the route is 3.7% shorter than the recorded one.
+
+Fix: each band buffer's input leg gets a BUFx4f beside the driver (``merger_eco.tcl``).
+
+merger-signoff-12
+-----------------
+
+The same run on the ECO with the leg buffers (made from a separate output folder)::
+
+   FAIL  slack        34 of 36 items passed, 105 s
+           fail hold/func/FF: -0.002283 ns (at least 0), u_rmw_pipe.sum_2[33]$_DFFE_PP_/QN to u_rmw_pipe.sum_1[34]$_DFFE_PP_/SI; 2 of 7055 endpoints miss, by 0.002647 ns in all
+   FAIL  record       24 of 25 items passed, 0 s
+           fail wire_length_um: 1.8926e+05, recorded as 1.9602e+05 (within 3.92e+03)
+
+The electrical check passes. The hold miss is on a path whose launch and capture leaves hang
+from the rmw pipeline's gated clock on wires that cross the SRAMs, 189.2 and 269.0 ps at FF. The
+ECO had repaired it to +25.0 ps on the route's parasitics, and the routed ECO read 27.3 ps less.
+The margin was 25 ps because earlier passes lost about 12 ps this way (merger-signoff-9 and 10).
+
+merger-signoff-13
+-----------------
+
+With hold repaired to 40 ps, the ECO took 1,550 hold buffers against 39, touched 11,503 nets
+against 5,372, and its route cost 26.8 ps of setup (+13.4 ps before it, -13.4 ps after)::
+
+   FAIL  slack        35 of 36 items passed, 58 s
+           fail setup/func/SS: -0.013433 ns (at least 0), u_bank_sched.add_sel[0]$_DFFE_PP_/QN to u_rmw_pipe.g_pair[3].post_value[56]$_DFFE_PP_/D; 2 of 7055 endpoints miss, by 0.01783 ns in all
+   FAIL  record       24 of 25 items passed, 0 s
+           fail cell_area_um2: 3506.8, recorded as 3185.5 (within 63.7)
+
+The worst path now carries a hold buffer, and its last wire, from a BUFx6f over 25.2 fF, takes
+129.5 ps. A wider hold margin moves the loss from hold to setup, since every net that the ECO
+touches is routed again with about the same error. The margin went back to 25 ps, so the
+partition's final database is that of merger-signoff-12 again, and its two hold endpoints at
+FF remain a miss. A repair of hold on the routed database, with few nets to route again, is the
+fix that this record leads to; it has not been written.
+
+=============================== ============ ============ ============ ============
+Figure                          signoff-10   signoff-11   signoff-12   signoff-13
+=============================== ============ ============ ============ ============
+Setup slack, func SS            +5.1 ps      +18.9 ps     +18.7 ps     -13.4 ps
+Hold slack, func FF             +12.3 ps     +13.2 ps     -2.3 ps      +28.1 ps
+Signal slew over 320 ps, SS     none         5 pins       none         none
+Cell area                       3,185.5 um2  3,182.8 um2  3,184.7 um2  3,506.8 um2
+Wire length                     196,022 um   188,840 um   189,260 um   194,860 um
+Power, peak workload            47.5 mW      47.3 mW      47.3 mW      47.6 mW
+Verdict                         PASS         FAIL         FAIL         FAIL
+=============================== ============ ============ ============ ============
+
+The runs are merger-signoff-10 to 13. merger-signoff-10 is on the earlier host.
