@@ -99,6 +99,13 @@ top-cts-15        rrm_top    8f2bfb8    clock tree -54.5             +7.4 FF    
 top-groute-15     rrm_top    8f2bfb8    glob. rte  -14.8      -0.23  -0.4 FF  0             second route after repair; first 15
 top-crossings-13  rrm_top    fb5126c    sign-off                                            constrained group only; crossings pass
 top-eco-13e       rrm_top    21f555c    ECO                                         30,865  resistance-aware reroute; stopped, diverging
+merger-place-6    rrm_merger 35a9630    placement  +128.6     0                             19,252, 54%; rebuilt
+merger-signoff-11 rrm_merger 35a9630    sign-off   +18.9      0      +13.2 FF 0     0       rebuilt; 5 slew pins; FAIL
+merger-signoff-12 rrm_merger 00ce45d    sign-off   +18.7      0      -2.3 FF  0     0       leg buffers; hold open
+merger-signoff-13 rrm_merger 00ce45d*   sign-off   -13.4      0      +28.1 FF 0     0       hold margin 40; FAIL
+merger-signoff-14 rrm_merger 00ce45d    sign-off   +18.7      0      -2.3 FF  0     0       57%, OPEN (hold), record
+merger-signoff-15 rrm_merger 00ce45d    sign-off   +18.7      0      -2.3 FF  0     0       same, --record; OPEN (hold)
+top-place-16      rrm_top    f2a87a6    placement  -16.5      -0.21                         43,164; repaired RTL
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build
@@ -117,6 +124,10 @@ when the record was written, and its slack is the stage's estimate before rerout
 top-signoff-6 is the whole sign-off run on the route-only final of top-route-6, with the
 partition's Liberty views; its TNS is the run's total over register endpoints in func at SS
 (ns), and its slack includes the outputs.
+
+From merger-place-6 on, the runs are on a new host, from an empty build folder. merger-signoff-12
+ran the ECO script of 00ce45d before it was committed, and merger-signoff-13 the same script with
+a hold margin of 40 ps.
 
 Records:
 

@@ -21,17 +21,17 @@ from `make function`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 1.0 GHz in func and scan_shift at SS, TT, FF | setup +5.1 ps at SS, hold +12.3 ps at FF; SIGNOFF PASS | merger-signoff-10 |
+| Core clock, partition | 1.0 GHz in func and scan_shift at SS, TT, FF | setup +18.7 ps at SS, hold -2.3 ps at FF at 2 endpoints; SIGNOFF OPEN on hold (SIGNOFF PASS on the earlier host, merger-signoff-10: +5.1 ps, +12.3 ps) | merger-signoff-14 |
 | Core clock, top | 1.0 GHz in func, func_off, scan_shift at SS, TT, FF | setup -100.5 ps at SS in func (299 endpoints), -102.9 ps in func_off; hold -19.7 ps at SS (2 endpoints) and -23.0 ps at FF (218); outputs met; SIGNOFF FAIL | top-signoff-13 |
 | Flat timing across the hierarchy | met at SS and FF in every mode | func: setup -68.9 ps and hold -54.6 ps at SS, hold -36.7 ps at FF; func_off: setup -102.9 ps at SS, hold -22.9 ps at FF; 0 unconstrained, 45,776 endpoints held by case analysis in func_off | own checks on top-signoff-13 |
 | Throughput | 1,000 beats per kilocycle per instance | 1,000 (partition workload), 1,000 (top workload, 8 instances) | bench, 959c6c6 |
 | Latency, last beat to decoder | at most 12 cycles | 10 (worst of N = 1, 2, 3, 4, 5, 512) | bench `+test=latency`, 959c6c6 |
-| Instance utilization | 54% | 53.7% placed, 57.0% after the clock tree, routing and ECO (the ECO's hold buffers for 25 ps of margin) | merger-place-5, merger-signoff-10 |
+| Instance utilization | 54% | 53.7% placed, 57% after the clock tree, routing and ECO (the ECO's hold buffers for 25 ps of margin) | merger-place-5, merger-signoff-14 |
 | Outline | top at most 195,000 um2, partition at most 15,900 um2, 2:1, channels at most 12 um | 622.352 x 311.560 um = 193,900 um2 (1.998), channels 11.964 um; partition 141.588 x 111.780 um = 15,826.7 um2 | top-place-5, merger-signoff-10 |
-| Cells | about 169,000 placed (8 x 19,000 + 17,000) | 8 x 19,227 + 43,180 = 196,996 placed; the top's final netlist has 49,449; the top's size is 33,914 cells at synthesis and 43,180 placed (`doc/plan.rst`) | merger-place-5, top-place-13, top-route-13 |
+| Cells | about 169,000 placed (8 x 19,000 + 17,000) | 8 x 19,252 + 43,164 = 197,180 placed on this host (196,996 on the earlier one); the top's size is 33,851 cells at synthesis and 43,164 placed (`doc/plan.rst` derives 33,914 and 43,180), and its last final netlist had 49,449 | merger-place-6, top-place-16, top-route-13 |
 | SLVT | at most 25% of cells | partition 4.4%, top 11.5%, total 5.8% (final netlists) | own checks on merger-signoff-10, top-signoff-13 |
 | Idle standard-cell power | at most 15% of full load | total 5.31% (7.29 of 137.15 mW); partition 6.03%; top alone 28.27% | own checks on merger-signoff-10, top-signoff-13 |
-| Partition power, peak workload | (input to the top's IR) | 47.5 mW, 35.0 mW of it in the 8 SRAMs | merger-signoff-10 |
+| Partition power, peak workload | (input to the top's IR) | 47.3 mW (47.5 mW in merger-signoff-10, from which the top's IR figures come) | merger-signoff-14 |
 
 Static IR drop per rail, from the sign-off runs' analysis at the peak workload. The requirement
 is 3% at 1.25 times peak, and the budget splits it into 0.3% for the partition and 2.1% for the
@@ -48,18 +48,26 @@ drop times 1.25.
 
 Release 1.0 is the commit titled "Release 1.0", recorded in `runs/release_1_0.rst`: the partition
 signed off (SIGNOFF PASS in its release run) and the top not signed off, handed over from its
-best routed database, the route-only final of the thirteenth pass. The figures in this README
-come from that commit's build folder (partition merger-signoff-10, top top-signoff-13). The
-release was not rebuilt from an empty build folder; the record says what was and was not run.
+best routed database, the route-only final of the thirteenth pass. Its build folder was lost
+with its host. The top's figures in this README still come from it (top-signoff-13), and so do
+the partition's where they name merger-signoff-10.
 
-The partition is signed off. The ninth pass rebuilt it from an empty build folder and repeated
-merger-signoff-8 exactly (merger-signoff-9: setup +6.2 ps at SS, hold +3.2 ps at FF, SIGNOFF
-PASS). Its ECO now repairs hold with 25 ps to spare, since flat timing reads hold inside an
-instance 4 to 6 ps worse than the partition alone (merger-closure-9: hold +12.3 ps at FF, setup
-+5.1 ps; whole run merger-signoff-10, below).
+The top's RTL has changed since that layout: a decoder port now keeps its abort word until its
+register has space, and `rst_n` starts the quiet time of every slot id (RTL freeze, below). The
+repaired top has not been laid out to the end yet. It is being built again from synthesis on the
+rebuilt partition, as the sixteenth pass (33,851 cells at synthesis, 43,164 placed); its clock
+tree, global route, detailed route and whole sign-off run are still to come.
 
-The top is not signed off. Its last whole run is top-signoff-13, on the route-only final of
-the thirteenth pass (`runs/top_pass13.rst`): SIGNOFF FAIL on setup, hold and slew, with the
+The partition is not signed off on this host. Rebuilt from its committed inputs, it does not
+repeat merger-signoff-10, which passed on the earlier host (`runs/merger_rebuild.rst`). Its ECO
+now gives each band buffer's input leg a driver of its own, which cleared the 5 slew pins of the
+first rebuild, and the whole run misses hold at FF by 2.3 ps at 2 endpoints in the rmw pipeline
+(merger-signoff-14, SIGNOFF OPEN with the row in `signoff/pending`). A wider hold margin moved
+the miss to setup (merger-signoff-13). The ECO repairs hold with 25 ps to spare, since flat
+timing reads hold inside an instance 4 to 6 ps worse than the partition alone.
+
+The top is not signed off. Its last whole run, on the RTL before the repairs, is top-signoff-13,
+on the route-only final of the thirteenth pass (`runs/top_pass13.rst`): SIGNOFF FAIL on setup, hold and slew, with the
 outputs, capacitance, IR drop, routing, DRC and LVS passing; the clock slew at TT and one scan
 path between the clocks fail as well. With the SDC's bound on the top's scan inputs (below), a
 run of the constraint checks alone on that database finds every crossing bounded
@@ -81,7 +89,8 @@ parasitics, the edge inputs' border nets kept from timing repair at global route
 on any clock net with more than 32 registers (the cause of the clock slew at TT), and a bound
 in place of the setup false path on the top's scan inputs (the cause of the crossing). It
 reached global route with no overflow at -14.8 ps and -0.23 ns (top-groute-15, against -36.2 ps
-and -2.57 ns); its detailed route, ECO and sign-off run have not been made. The passes between
+and -2.57 ns); its detailed route, ECO and sign-off run have not been made, and its database
+was lost with the host. The sixteenth pass, on the repaired RTL, uses the same flow. The passes between
 the seventh and the thirteenth are in `runs/top_pass8.rst`, `runs/top_pass9.rst` and
 `runs/top_pass11.rst`.
 
@@ -91,10 +100,18 @@ Closed:
   (`doc/design_review.rst`), the power sequence (`doc/power_sequence.rst`), the UPF, and the
   integration notes (`doc/integration.rst`).
 - Murphi models of the slot protocol and the read-add-write pipeline (`make model`).
-- RTL of both levels, frozen at 959c6c6 with later changes from reports (RTL freeze, below),
+- RTL of both levels, frozen at 959c6c6 with later changes from reports and failing tests (RTL
+  freeze, below),
   the reference model and self-checking benches; the lock,
-  design, bench, coverage and mutant checks pass in CI at both levels. Open, with figures in `signoff/pending` and `runs/`:
+  design, bench, coverage and mutant checks pass in CI at both levels.
 
+Open, with figures in `signoff/pending` and `runs/`:
+
+- The partition's hold at FF on this host, -2.3 ps at 2 endpoints (merger-signoff-14): both paths
+  launch and capture on clock leaves that hang on wires across the SRAMs, 80 ps apart, and the
+  ECO's route reads them 27.3 ps worse than its repair. A hold repair on the routed database that
+  routes only the nets that it touches has not been written.
+- The repaired top's layout and sign-off run (above).
 - The top misses in top-signoff-13: setup -100.5 ps at SS (299 endpoints; channel valid inputs
   into their clock gates, channel read pointers into the crossbar grants), hold -19.7 ps at SS
   and -23.0 ps at FF (218 endpoints, edge inputs into the channel registers), and 477 pins over
