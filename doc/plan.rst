@@ -429,9 +429,9 @@ Abort. An acknowledge that falls while on, a power-down that runs past ``PWR_DOW
 AXI reset each take the instances down without waiting. Isolation is asserted at the first
 ``axi_aclk`` edge after the abort is seen, before the rail can fall. One ``clk`` cycle later the
 core frees each accumulating or draining slot and counts it in ``LOST_COUNT``, empties the crossbar
-output and collection buffers, and ends a codeword that holds a decoder port with one word marked
-by ``dec_last`` and ``dec_abort``. The
-controller drops the request and passes through ``WAIT_LOW`` to ``OFF``. An AXI reset goes to
+output and collection buffers, and ends a codeword that holds a decoder port with an abort word
+(interface specification, Modes and resets). The controller drops the request and passes through
+``WAIT_LOW`` to ``OFF``. An AXI reset goes to
 ``OFF`` directly. Beats that arrive while the instances are off are dropped and counted, and slot
 requests wait.
 

@@ -176,8 +176,8 @@ without an abort. No slot can be busy then, and the grant hold is left as it was
 
 One ``clk`` cycle after isolation comes on, the core frees every accumulating or draining slot and
 counts it in ``LOST_COUNT``, empties the crossbar output and collection buffers, and ends a
-codeword that holds a decoder port with one word that has ``dec_last`` and ``dec_abort`` set,
-zero data and the next word index. The controller passes through ``WAIT_LOW`` to ``OFF``, except
+codeword that holds a decoder port with an abort word (interface specification, Modes and
+resets). The controller passes through ``WAIT_LOW`` to ``OFF``, except
 after an AXI reset, which goes to ``OFF`` directly. Beats that arrive while the instances are off
 are dropped and counted in ``DROP_COUNT``, and slot requests wait.
 
