@@ -55,9 +55,28 @@ against 5,372, and its route cost 26.8 ps of setup (+13.4 ps before it, -13.4 ps
 The worst path now carries a hold buffer, and its last wire, from a BUFx6f over 25.2 fF, takes
 129.5 ps. A wider hold margin moves the loss from hold to setup, since every net that the ECO
 touches is routed again with about the same error. The margin went back to 25 ps, so the
-partition's final database is that of merger-signoff-12 again, and its two hold endpoints at
-FF remain a miss. A repair of hold on the routed database, with few nets to route again, is the
-fix that this record leads to; it has not been written.
+partition's final database is that of merger-signoff-12 again (merger-signoff-14 repeats its
+figures exactly, and merger-signoff-15 recorded them), and its two hold endpoints at FF remain a
+miss.
+
+Hold repair on the routed ECO
+-----------------------------
+
+A trial stage between the ECO and the final stage, in a build folder of its own, extracted the
+ECO's route in a session of its own, repaired hold on it with 10 ps to spare and routed only the
+nets of the new cells::
+
+   hold, routed: ff setup 351.1 ps, hold -2.3 ps
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   hold, after repair: ff setup 351.1 ps, hold 10.9 ps
+   hold: 12 nets to route again
+   [ERROR DRT-1231] Pin u_ingress_fifo.store\[5\]\[14\]$_DFFE_PP_/SE does not have access point
+
+The detailed route stopped in its first pass on a flop far from the six buffers (at 14.7, 92.9
+um, against 31 to 37, 45 to 49 um for the buffers), whose pin the ECO's own route had reached.
+The stop came the same with a site of padding on each side of the new cells and with the gaps
+filled before the route, so its cause is not in the change; it was not found. The trial stage is
+not in the flow.
 
 =============================== ============ ============ ============ ============
 Figure                          signoff-10   signoff-11   signoff-12   signoff-13
