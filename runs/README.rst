@@ -106,6 +106,7 @@ merger-signoff-13 rrm_merger 00ce45d*   sign-off   -13.4      0      +28.1 FF 0 
 merger-signoff-14 rrm_merger 00ce45d    sign-off   +18.7      0      -2.3 FF  0     0       57%, OPEN (hold), record
 merger-signoff-15 rrm_merger 00ce45d    sign-off   +18.7      0      -2.3 FF  0     0       same, --record; OPEN (hold)
 top-place-16      rrm_top    f2a87a6    placement  -16.5      -0.21                         43,164; repaired RTL
+top-cts-16        rrm_top    f2a87a6    clock tree -60.2             +5.6 FF                2,666 hold buffers; 47,222 cells
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build

@@ -55,8 +55,9 @@ the partition's where they name merger-signoff-10.
 The top's RTL has changed since that layout: a decoder port now keeps its abort word until its
 register has space, and `rst_n` starts the quiet time of every slot id (RTL freeze, below). The
 repaired top has not been laid out to the end yet. It is being built again from synthesis on the
-rebuilt partition, as the sixteenth pass (33,851 cells at synthesis, 43,164 placed); its clock
-tree, global route, detailed route and whole sign-off run are still to come.
+rebuilt partition, as the sixteenth pass (33,851 cells at synthesis, 43,164 placed, -16.5 ps).
+Its clock tree ended at -60.2 ps at SS after repair (top-cts-16, against -54.5 ps in the
+fifteenth pass); its global route, detailed route and whole sign-off run are still to come.
 
 The partition is not signed off on this host. Rebuilt from its committed inputs, it does not
 repeat merger-signoff-10, which passed on the earlier host (`runs/merger_rebuild.rst`). Its ECO
