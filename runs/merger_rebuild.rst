@@ -75,8 +75,9 @@ nets of the new cells::
 The detailed route stopped in its first pass on a flop far from the six buffers (at 14.7, 92.9
 um, against 31 to 37, 45 to 49 um for the buffers), whose pin the ECO's own route had reached.
 The stop came the same with a site of padding on each side of the new cells and with the gaps
-filled before the route, so its cause is not in the change; it was not found. The trial stage is
-not in the flow.
+filled before the route, and a detailed route of the unchanged ECO database in a session of its
+own stops on the same pin, so the cause lies in the saved route and not in the change. It was
+not found. The trial stage is not in the flow.
 
 =============================== ============ ============ ============ ============
 Figure                          signoff-10   signoff-11   signoff-12   signoff-13
