@@ -25,8 +25,8 @@ TOP_ORFS_RESULTS = $(TOP_BUILD)/orfs/results/asap7/rrm_top/base
 TOP_ORFS_REPORTS = $(TOP_BUILD)/orfs/reports/asap7/rrm_top/base
 
 TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
-# Detailed routing and the ECO after it run on 12 threads; the thread counts are fixed so that a
-# stage repeats exactly.
+# Detailed routing runs on 12 threads; the thread counts are fixed so that a stage repeats
+# exactly.
 TOP_ROUTE_THREADS = 12
 TOP_ROUTE_OPENROAD = openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit
 TOP_CORNERS = flow/scripts/top_corners.tcl $(TOP_SETUP)
@@ -77,14 +77,8 @@ $(TOP_STAMPS)/cts: top-force $(TOP_MERGER_VIEWS)/rrm_merger_insertion_ss.txt $(T
 $(TOP_STAMPS)/route: top-force
 	$(call top_stamp,flow/scripts/top_route.tcl $(TOP_CORNERS))
 
-$(TOP_STAMPS)/extract: top-force
-	$(call top_stamp,flow/scripts/top_extract.tcl $(TOP_SETUP))
-
-$(TOP_STAMPS)/eco: top-force
-	$(call top_stamp,flow/scripts/top_eco.tcl flow/scripts/spef_drop_nets.py $(TOP_CORNERS) $(TOP_SDC))
-
 $(TOP_STAMPS)/final: top-force
-	$(call top_stamp,flow/scripts/top_final.tcl flow/scripts/top_clock_report.tcl $(TOP_CORNERS) $(TOP_SDC),$(filter route,$(TOP_FINAL_FROM)))
+	$(call top_stamp,flow/scripts/top_final.tcl flow/scripts/top_clock_report.tcl $(TOP_CORNERS) $(TOP_SDC))
 
 $(TOP_STAMPS)/gds: top-force
 	$(call top_stamp,$(TOP_LAYOUT) $(TOP_MERGER_GDS))
@@ -143,24 +137,14 @@ top-route: $(TOP_BUILD)/6_1_route.odb
 $(TOP_BUILD)/6_1_route.odb: $(TOP_BUILD)/6_groute.odb $(TOP_STAMPS)/route
 	$(TOP_ROUTE_OPENROAD) flow/scripts/top_route.tcl > $(TOP_LOGS)/6_1_route.log 2>&1 || { tail -30 $(TOP_LOGS)/6_1_route.log; exit 1; }
 
-# The ECO reads the routed database afresh, with the parasitics that a session of their own
-# extracted from it.
-$(TOP_BUILD)/6_1_route.spef: $(TOP_BUILD)/6_1_route.odb $(TOP_STAMPS)/extract
-	$(TOP_OPENROAD) flow/scripts/top_extract.tcl > $(TOP_LOGS)/6_1_extract.log 2>&1 || { tail -30 $(TOP_LOGS)/6_1_extract.log; exit 1; }
-
-top-eco: $(TOP_BUILD)/6_2_eco.odb
-$(TOP_BUILD)/6_2_eco.odb: $(TOP_BUILD)/6_1_route.odb $(TOP_BUILD)/6_1_route.spef $(TOP_STAMPS)/eco
-	$(TOP_ROUTE_OPENROAD) flow/scripts/top_eco.tcl > $(TOP_LOGS)/6_2_eco.log 2>&1 || { tail -30 $(TOP_LOGS)/6_2_eco.log; exit 1; }
-
-# The final stage writes the database, the DEF that the GDS is streamed from, the netlist and
-# the SPEF. TOP_FINAL_FROM=route takes the routed database without the ECO, for a sign-off run
-# of the route alone.
-TOP_FINAL_FROM ?= eco
-TOP_FINAL_SOURCE = $(TOP_BUILD)/$(if $(filter route,$(TOP_FINAL_FROM)),6_1_route.odb,6_2_eco.odb)
+# The final stage takes the routed database as it is, and writes the database, the DEF that the
+# GDS is streamed from, the netlist and the SPEF. The top's earlier ECO on the extracted route
+# (flow/scripts/top_extract.tcl, top_eco.tcl, spef_drop_nets.py) is outside the build: none of its
+# runs could be kept (README, Status).
 top-final: $(TOP_BUILD)/6_final.odb
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
-$(TOP_BUILD)/6_final.odb: $(TOP_FINAL_SOURCE) $(TOP_STAMPS)/final
-	TOP_FINAL_SOURCE=$(TOP_FINAL_SOURCE) $(TOP_OPENROAD) flow/scripts/top_final.tcl > $(TOP_LOGS)/6_final.log 2>&1 || { tail -30 $(TOP_LOGS)/6_final.log; exit 1; }
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_1_route.odb $(TOP_STAMPS)/final
+	$(TOP_OPENROAD) flow/scripts/top_final.tcl > $(TOP_LOGS)/6_final.log 2>&1 || { tail -30 $(TOP_LOGS)/6_final.log; exit 1; }
 
 # The instances' cells come from the partition's own GDS. The kit's SRAM macro has an abstract
 # and no layout, so its cell stays empty at both levels (GDS_ALLOW_EMPTY), as in the partition's
@@ -211,7 +195,7 @@ top-sources-check: $(TOP_BUILD)/3_pdn.odb
 	SOURCES_TOML=$(TOP_BUILD)/rrm_top_sources.toml openroad -no_init -no_splash -exit scripts/bump_sources.tcl > $(TOP_LOGS)/sources.log 2>&1 || { tail -20 $(TOP_LOGS)/sources.log; exit 1; }
 	cmp $(TOP_BUILD)/rrm_top_sources.toml signoff/rrm_top_sources.toml || { echo "signoff/rrm_top_sources.toml is stale: copy $(TOP_BUILD)/rrm_top_sources.toml"; exit 1; }
 
-.PHONY: top-stitch top-cts top-route top-eco top-final top-gds top-signoff top-sources-check top-scan-sim top-picture
+.PHONY: top-stitch top-cts top-route top-final top-gds top-signoff top-sources-check top-scan-sim top-picture
 top-signoff: $(TOP_BUILD)/6_final.gds top-sources-check
 	signoff run signoff/rrm_top.toml -j $(TOP_THREADS) --out build/signoff/rrm_top
 

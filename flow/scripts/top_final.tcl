@@ -1,5 +1,5 @@
 source flow/scripts/top_corners.tcl
-load_top_db [expr {[info exists ::env(TOP_FINAL_SOURCE)] ? $::env(TOP_FINAL_SOURCE) : "$build/6_2_eco.odb"}]
+load_top_db $build/6_1_route.odb
 set ::clock_tree_built 1
 set reports $build/reports
 
@@ -32,7 +32,8 @@ read_spef -corner ff $build/6_final.spef
 
 # CONSTRAINTS
 # Read once the parasitics are in, so that the port budgets count from the register that is
-# nearest the extracted mean clock arrival, as in the sign-off run (see the ECO stage).
+# nearest the extracted mean clock arrival, as in the sign-off run. Read before them, the SDC
+# picked a register 19.2 ps early at SS (runs/top_pass15.rst).
 read_top_sdc
 set_propagated_clock [all_clocks]
 

@@ -199,9 +199,14 @@ equivalence` and the four-state simulation pass on them.
 | `make handoff HANDOFF_RUN=name` | the hand-off views of both levels from the final databases into `build/handoff/`, with a manifest |
 | `make mutant-proof` | the induction that shows mutant 31 of the partition cannot be seen, and its bit-1 case that must fail (outside CI) |
 | `make merger-picture`, `make top-picture` | the layout pictures of the final databases |
-| `make top-cts`, `make top-groute`, `make top-route`, `make top-eco`, `make top-final` | the top through one of its stages |
+| `make top-cts`, `make top-groute`, `make top-route`, `make top-final` | the top through one of its stages |
 
 The test command is `make ci`. `.ci/run` checks the tools and calls it.
+
+The top's final stage takes its routed database as it is. The ECO that the top had on its
+extracted route (`flow/scripts/top_extract.tcl`, `top_eco.tcl` and `spef_drop_nets.py`) is outside
+the build and CI, since none of its runs could be kept (Status); the scripts run at commit
+21f555c, as `make top-eco` there.
 
 Tools the project needs, all on the machine: `signoff` (the project's sign-off command; only its
 SIGNOFF PASS signs the design off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
