@@ -79,6 +79,25 @@ filled before the route, and a detailed route of the unchanged ECO database in a
 own stops on the same pin, so the cause lies in the saved route and not in the change. It was
 not found. The trial stage is not in the flow.
 
+Two further trials on the same ECO database (outside the repository, 8 threads). A route of the
+unchanged database with the fill removed stops on the same pin, so the fill is not the cause.
+The hold stage was then run with the route before the fill, and with each net named by DRT-1231
+unrouted and routed again after a stop:
+
+.. code-block:: text
+
+   hold: try 1 stopped on DRT-1231 at u_ingress_fifo.store\[5\]\[14\]$_DFFE_PP_/SE, net net3223 is routed again
+   [INFO DRT-0199]   Number of violations = 7861.      (first iteration of the second try)
+   [INFO DRT-0199]   Number of violations = 29.        (sixth iteration to the last)
+   Error: merger_hold.tcl, 106 29 router markers are left
+
+The second try ran to the end but left 29 markers: 28 spacing markers between clock nets and
+the rails on M1 and M2 at clock gates (``u_drain.u_cg_capture``, ``u_rmw_pipe.g_pair[3].u_cg_post``
+and the roots of the rmw pipeline's gated clocks) and one short. The first iteration's count shows
+that the router routes every net again from its guides, as the ECO's own route does (5,366 in
+its first iteration), so a hold stage after the ECO costs a whole detailed route. Why the clock
+nets break spacing in this route and not in the ECO's was not found.
+
 =============================== ============ ============ ============ ============
 Figure                          signoff-10   signoff-11   signoff-12   signoff-13
 =============================== ============ ============ ============ ============

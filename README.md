@@ -112,7 +112,8 @@ Open, with figures in `signoff/pending` and `runs/`:
   launch and capture on clock leaves that hang on wires across the SRAMs, 80 ps apart, and the
   ECO's route reads them 27.3 ps worse than its repair. A trial stage that repaired hold on the
   ECO's extracted route (6 hold buffers) stopped in its detailed route on a pin-access error far
-  from its change, and is not in the flow.
+  from its change; with that pin's net routed again, its route ended with 29 spacing markers on
+  clock nets at clock gates (`runs/merger_rebuild.rst`). It is not in the flow.
 - The repaired top's layout and sign-off run (above).
 - The top misses in top-signoff-13: setup -100.5 ps at SS (299 endpoints; channel valid inputs
   into their clock gates, channel read pointers into the crossbar grants), hold -19.7 ps at SS
