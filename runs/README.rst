@@ -107,6 +107,7 @@ merger-signoff-14 rrm_merger 00ce45d    sign-off   +18.7      0      -2.3 FF  0 
 merger-signoff-15 rrm_merger 00ce45d    sign-off   +18.7      0      -2.3 FF  0     0       same, --record; OPEN (hold)
 top-place-16      rrm_top    f2a87a6    placement  -16.5      -0.21                         43,164; repaired RTL
 top-cts-16        rrm_top    f2a87a6    clock tree -60.2             +5.6 FF                2,666 hold buffers; 47,222 cells
+top-groute-16     rrm_top    f2a87a6    glob. rte  -286.3     -101.5 -16.9 FF 5             1,021 hold buffers; stage failed
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build
@@ -156,6 +157,7 @@ Records:
   sign-off run, and the fourteenth pass that was reverted.
 - ``top_pass15.rst``: the port budgets' reference register, the ECOs top-eco-13c to 13e on the
   thirteenth route, and the fifteenth pass to its global route.
+- ``top_pass16.rst``: the sixteenth pass, on the repaired RTL, to its failed global route.
 - ``release_1_0.rst``: release 1.0, its verdicts, figures and what was not done.
 - ``top_abort_quiet.rst``: the top's abort word behind a full decoder port and the quiet time
   after ``rst_n``, with the bench runs before and after the repair.

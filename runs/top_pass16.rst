@@ -1,0 +1,79 @@
+The sixteenth pass of the top
+=============================
+
+The sixteenth pass builds the top from synthesis on the repaired RTL (f2a87a6: the abort word
+owed by a full decoder port, the quiet time of ids freed by ``rst_n``) and on the partition as
+rebuilt on this host (merger-signoff-12 state, ``merger_rebuild.rst``), with the flow of the
+fifteenth pass (``top_pass15.rst``). Its figures come from the stage logs in
+``build/rrm_top/logs`` and the reports in ``build/rrm_top/reports``.
+
+Placement and clock tree
+------------------------
+
+::
+
+   top-place-16: 43,164 placed cells, -16.5 ps, TNS -0.21 ns        (top-place-15: 43,206, +2.4 ps)
+   cts: register clock at 312.0 ps, core clock at 757.8 ps, 17 delay buffers
+   cts, after repair: ss setup -60.2 ps, hold 18.2 ps                (top-cts-15: -54.5 ps, 15.5 ps)
+   cts, after repair: ff setup 125.3 ps, hold 5.6 ps                 (124.4 ps, 7.4 ps)
+   cts, after repair: gate enables, ss setup -45.1 ps, 27 of 332 below zero
+   [INFO RSZ-0032] Inserted 2666 hold buffers.                        (2,976)
+
+The tree stage ended with 47,222 cells; ``split_clock_leaves`` gave the register clock's clone
+seven leaves.
+
+Global route (top-groute-16)
+----------------------------
+
+The stage ran on the database of top-cts-16, with the RTL and global route stage of f2a87a6,
+which are unchanged at 24c0149, where it ran. It failed at its end on the overflow check::
+
+   route, global: ss setup -142.3 ps, hold -9.7 ps                   (first route; top-groute-15: -138.4 ps, -4.5 ps)
+   route, global: ff setup 131.3 ps, hold -16.1 ps                   (141.4 ps, -9.9 ps)
+   first route: 19 overflows, 1,078,033 um                           (15)
+   edge inputs: 936 nets in the border kept from timing repair
+   [INFO RSZ-0094] Found 2707 endpoints with setup violations.
+   [INFO RSZ-0045] Inserted 142 buffers, 5 to split loads.
+   [INFO RSZ-0046] Found 1193 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1021 hold buffers.                        (2)
+   route, global, repaired on the first route: ss setup -58.0 ps, hold 15.0 ps   (-28.8 ps)
+   route, global, repaired on the first route: ff setup 171.6 ps, hold 15.0 ps
+   route, global, second route: ss setup -286.3 ps, hold -4.7 ps     (-14.8 ps, 13.7 ps)
+   route, global, second route: ff setup 21.8 ps, hold -16.9 ps      (105.4 ps, -0.4 ps)
+   tns max -101454.21                                                 (-230.84)
+   global route overflow 5                                            (0)
+   Total wirelength: 1177835 um                                       (1,101,309 um)
+   [ERROR GUI-0070] global route leaves 5 overflows
+
+The stage took 2 hours 8 minutes, about 1 hour 45 of it in the repair on the first route and 19
+minutes in the second route.
+
+What was read:
+
+- The first route reads hold worse than the fifteenth pass's (-16.1 against -9.9 ps at FF), and
+  the repair put in 1,021 hold buffers where the fifteenth pass put in 2. Of the design's 3,687
+  hold buffers after the stage, 421 drive into the release arbiter (the partitions' outputs into
+  the collection buffers), 190 into the crossbar and about 100 to 130 into each channel's
+  entries (the edge inputs). The partition's final views are those of the rebuilt partition,
+  whose outputs differ from the earlier host's; which of their arcs moved was not read.
+- The second route, with those buffers in the spine, took 30 congestion iterations, ended with
+  5 overflows and 99,802 um more wire than the first route (76,526 um more than the fifteenth
+  pass's second route). Two of the overflows are on ``ch_data[168]``, whose port at x = 263.2 um
+  on the south edge drives a hold buffer just above the south row at (262.5, 124.2 um): its route
+  runs horizontally at x = 304 um inside ``u_merger_1``'s outline, where the capacity is 0,
+  instead of straight up on M7. Two are on ``net17332``, whose pins all stand in the spine
+  between x = 259.8 and 313.3 um, routed at y = 191.5 um inside ``u_merger_5``'s outline, also
+  at a capacity of 0; one is in the spine at x = 299 um (19 nets on 18 tracks).
+- The worst path after the second route, -286.3 ps at SS, runs from ``u_power_ctrl.iso_n_q``
+  through a clamp of instance 6 (``g_inst[6].u_clamp.g_bit[141].u_and``, an AND2x2 that drives
+  37.9 fF at 319 ps of slew, 116.4 ps, then 205.7 ps in the next buffer) into the error counter.
+  It did not stand among the worst paths of the first route (-81.0 ps, ``u_slot_alloc`` into
+  ``iso_n_q``), so its wire came with the second route.
+- Next come the edge inputs again: ``ch_valid[4]``'s port drives 47.6 fF at 388.5 ps of slew
+  (218.8 ps) to its first buffer, -183.8 ps into a channel clock gate's enable. The border nets
+  are kept from timing repair, but the port still drives the wire across the row, as in the
+  fifteenth pass (``top_pass15.rst``, last paragraph).
+
+Not carried further: the stage failed, so the route, the final, the GDS and the whole sign-off
+run of the repaired top have not been made. The next pass starts at the clock tree, since the
+partition's views change with its hold stage (``merger_rebuild.rst``).
