@@ -54,10 +54,13 @@ the partition's where they name merger-signoff-10.
 
 The top's RTL has changed since that layout: a decoder port now keeps its abort word until its
 register has space, and `rst_n` starts the quiet time of every slot id (RTL freeze, below). The
-repaired top has not been laid out to the end yet. It is being built again from synthesis on the
-rebuilt partition, as the sixteenth pass (33,851 cells at synthesis, 43,164 placed, -16.5 ps).
-Its clock tree ended at -60.2 ps at SS after repair (top-cts-16, against -54.5 ps in the
-fifteenth pass); its global route, detailed route and whole sign-off run are still to come.
+repaired top has not been laid out to the end. It was built again from synthesis on the rebuilt
+partition, as the sixteenth pass (`runs/top_pass16.rst`: 33,851 cells at synthesis, 43,164
+placed, -16.5 ps; clock tree -60.2 ps at SS after repair, top-cts-16). Its global route stage
+failed (top-groute-16): the repair on the first route put in 1,021 hold buffers, where the
+fifteenth pass's put in 2, and the second route came out with 5 overflows, 99,802 um more wire
+and -286.3 ps at SS (the fifteenth pass: 0 overflows, -14.8 ps). Its detailed route, final, GDS
+and whole sign-off run have not been made.
 
 The partition is not signed off on this host. Rebuilt from its committed inputs, it does not
 repeat merger-signoff-10, which passed on the earlier host (`runs/merger_rebuild.rst`). Its ECO
@@ -91,7 +94,7 @@ on any clock net with more than 32 registers (the cause of the clock slew at TT)
 in place of the setup false path on the top's scan inputs (the cause of the crossing). It
 reached global route with no overflow at -14.8 ps and -0.23 ns (top-groute-15, against -36.2 ps
 and -2.57 ns); its detailed route, ECO and sign-off run have not been made, and its database
-was lost with the host. The sixteenth pass, on the repaired RTL, uses the same flow. The passes between
+was lost with the host. The sixteenth pass, on the repaired RTL, used the same flow. The passes between
 the seventh and the thirteenth are in `runs/top_pass8.rst`, `runs/top_pass9.rst` and
 `runs/top_pass11.rst`.
 
@@ -114,7 +117,7 @@ Open, with figures in `signoff/pending` and `runs/`:
   ECO's extracted route (6 hold buffers) stopped in its detailed route on a pin-access error far
   from its change; with that pin's net routed again, its route ended with 29 spacing markers on
   clock nets at clock gates (`runs/merger_rebuild.rst`). It is not in the flow.
-- The repaired top's layout and sign-off run (above).
+- The repaired top's layout and sign-off run: its global route stage failed (above).
 - The top misses in top-signoff-13: setup -100.5 ps at SS (299 endpoints; channel valid inputs
   into their clock gates, channel read pointers into the crossbar grants), hold -19.7 ps at SS
   and -23.0 ps at FF (218 endpoints, edge inputs into the channel registers), and 477 pins over
