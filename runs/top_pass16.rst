@@ -74,6 +74,24 @@ What was read:
   are kept from timing repair, but the port still drives the wire across the row, as in the
   fifteenth pass (``top_pass15.rst``, last paragraph).
 
+Where the hold buffers went. A session of its own (outside the repository) ran the stage's
+steps up to the first route on the database of top-cts-16 and listed every endpoint with less
+than the repair's 15 ps of hold slack::
+
+   FF: 1,101 endpoints under 15 ps, 258 under 0, worst -16.2 ps (ch_data[71] to
+       g_channel[2].u_channel.u_entries.data_1[7])
+       from the channel input ports: ch_data 483 (196 under 0), ch_beat 129 (46), ch_slot 66 (3),
+       ch_pass 43 (8), ch_last 12 (2)
+       from registers: g_channel entries 116, crossbar 105 (3), collection buffers 74, port
+       buffers 14, other registers and ports 59
+   SS: 283 under 15 ps, 96 under 0, worst -9.7 ps, 262 of them from the channel input ports
+
+Two thirds of the hold repair's work is therefore on the edge inputs, whose border nets are kept
+from repair, so their buffers went onto the spine nets in front of the channel entries, in the
+spine's crowded middle. Their hold delay would have room in the buffer that the stage moves to
+the spine's edge above each pin, or in the border; the same inputs miss setup too (``ch_valid[4]``
+above), and whether their setup leaves room for it was not read. No such change has been made.
+
 Not carried further: the stage failed, so the route, the final, the GDS and the whole sign-off
 run of the repaired top have not been made. The next pass starts at the clock tree, since the
 partition's views change with its hold stage (``merger_rebuild.rst``).
