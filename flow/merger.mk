@@ -141,6 +141,9 @@ $(MERGER_STAMPS)/extract: merger-force
 $(MERGER_STAMPS)/eco: merger-force
 	$(call merger_stamp,flow/scripts/merger_eco.tcl $(MERGER_CORNERS) $(MERGER_SDC))
 
+$(MERGER_STAMPS)/hold: merger-force
+	$(call merger_stamp,flow/scripts/merger_hold.tcl flow/scripts/merger_hold_route.sh $(MERGER_CORNERS) $(MERGER_SDC))
+
 $(MERGER_STAMPS)/final: merger-force
 	$(call merger_stamp,flow/scripts/merger_final.tcl $(MERGER_CORNERS) $(MERGER_SDC))
 
@@ -153,7 +156,7 @@ $(MERGER_STAMPS)/final_views: merger-force
 $(MERGER_STAMPS)/scan_sim: merger-force
 	$(call merger_stamp,tests/scan/merger_scan_shift.sh tests/scan/merger_scan_tb.sv)
 
-.PHONY: merger-stitch merger-cts merger-route merger-eco merger-final merger-gds merger-final-views merger-signoff merger-scan-sim
+.PHONY: merger-stitch merger-cts merger-route merger-eco merger-hold merger-final merger-gds merger-final-views merger-signoff merger-scan-sim
 
 merger-stitch: $(MERGER_BUILD)/5_1_stitch.odb
 $(MERGER_BUILD)/5_1_stitch.odb: $(MERGER_BUILD)/5_place.odb $(MERGER_STAMPS)/stitch
@@ -176,11 +179,24 @@ merger-eco: $(MERGER_BUILD)/5_4_eco.odb
 $(MERGER_BUILD)/5_4_eco.odb: $(MERGER_BUILD)/5_3_route.odb $(MERGER_BUILD)/5_3_route.spef $(MERGER_STAMPS)/eco
 	$(call merger_backend_run,flow/scripts/merger_eco.tcl,,5_4_eco)
 
+# The hold stage repairs hold once more on the ECO's extracted route, in three sessions: the
+# extraction, the repair, and the route, which merger_hold_route.sh runs again after a stop on
+# DRT-1231.
+merger-hold: $(MERGER_BUILD)/5_5_hold.odb
+$(MERGER_BUILD)/5_4_eco.spef: $(MERGER_BUILD)/5_4_eco.odb $(MERGER_STAMPS)/hold
+	$(call merger_backend_run,flow/scripts/merger_hold.tcl,MERGER_HOLD_STEP=extract,5_5_hold_extract)
+$(MERGER_BUILD)/5_5_hold_repaired.odb: $(MERGER_BUILD)/5_4_eco.odb $(MERGER_BUILD)/5_4_eco.spef $(MERGER_STAMPS)/hold
+	$(call merger_backend_run,flow/scripts/merger_hold.tcl,MERGER_HOLD_STEP=repair,5_5_hold_repair)
+$(MERGER_BUILD)/5_5_hold.odb: $(MERGER_BUILD)/5_5_hold_repaired.odb $(MERGER_STAMPS)/hold
+	@mkdir -p $(MERGER_LOGS)
+	rm -f $@
+	MERGER_BUILD=$(MERGER_BUILD) bash flow/scripts/merger_hold_route.sh $(MERGER_BACKEND_OPENROAD)
+
 # The final stage writes the database, the DEF that the GDS is streamed from, the netlist and
 # one SPEF a corner.
 merger-final: $(MERGER_BUILD)/6_final.odb
 $(MERGER_BUILD)/6_final.def $(MERGER_BUILD)/6_final.v: $(MERGER_BUILD)/6_final.odb
-$(MERGER_BUILD)/6_final.odb: $(MERGER_BUILD)/5_4_eco.odb $(MERGER_STAMPS)/final
+$(MERGER_BUILD)/6_final.odb: $(MERGER_BUILD)/5_5_hold.odb $(MERGER_STAMPS)/final
 	$(call merger_backend_run,flow/scripts/merger_final.tcl,,6_final)
 
 # KLayout reads the LEF paths of the .lyt relative to the DEF's folder, so the layer file is

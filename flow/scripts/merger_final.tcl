@@ -1,5 +1,5 @@
 source flow/scripts/merger_corners.tcl
-read_db $build/5_4_eco.odb
+read_db $build/5_5_hold.odb
 design_settings
 set ::clock_tree_built 1
 read_merger_sdc
