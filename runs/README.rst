@@ -108,6 +108,8 @@ merger-signoff-15 rrm_merger 00ce45d    sign-off   +18.7      0      -2.3 FF  0 
 top-place-16      rrm_top    f2a87a6    placement  -16.5      -0.21                         43,164; repaired RTL
 top-cts-16        rrm_top    f2a87a6    clock tree -60.2             +5.6 FF                2,666 hold buffers; 47,222 cells
 top-groute-16     rrm_top    f2a87a6    glob. rte  -286.3     -101.5 -16.9 FF 5             1,021 hold buffers; stage failed
+merger-signoff-16 rrm_merger a25eeb3    sign-off   +19.2      0      +9.0 FF  0     0       hold stage, own folder; pending row
+merger-signoff-17 rrm_merger a25eeb3    sign-off   +19.2      0      +9.0 FF  0     0       hold stage; PASS, --record
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build

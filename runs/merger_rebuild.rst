@@ -95,19 +95,54 @@ The second try ran to the end but left 29 markers: 28 spacing markers between cl
 the rails on M1 and M2 at clock gates (``u_drain.u_cg_capture``, ``u_rmw_pipe.g_pair[3].u_cg_post``
 and the roots of the rmw pipeline's gated clocks) and one short. The first iteration's count shows
 that the router routes every net again from its guides, as the ECO's own route does (5,366 in
-its first iteration), so a hold stage after the ECO costs a whole detailed route. Why the clock
-nets break spacing in this route and not in the ECO's was not found.
+its first iteration), so a hold stage after the ECO costs a whole detailed route. The cause of
+the clock nets' markers is in the next section.
 
-=============================== ============ ============ ============ ============
-Figure                          signoff-10   signoff-11   signoff-12   signoff-13
-=============================== ============ ============ ============ ============
-Setup slack, func SS            +5.1 ps      +18.9 ps     +18.7 ps     -13.4 ps
-Hold slack, func FF             +12.3 ps     +13.2 ps     -2.3 ps      +28.1 ps
-Signal slew over 320 ps, SS     none         5 pins       none         none
-Cell area                       3,185.5 um2  3,182.8 um2  3,184.7 um2  3,506.8 um2
-Wire length                     196,022 um   188,840 um   189,260 um   194,860 um
-Power, peak workload            47.5 mW      47.3 mW      47.3 mW      47.6 mW
-Verdict                         PASS         FAIL         FAIL         FAIL
-=============================== ============ ============ ============ ============
+The hold stage (merger-signoff-16 and 17)
+-----------------------------------------
 
-The runs are merger-signoff-10 to 13. merger-signoff-10 is on the earlier host.
+A route of the unchanged ECO database with that net destroyed from the start, in a fresh
+session, routed clean (0 markers), so the markers of the second try
+came from routing again in the session that had stopped. The hold stage in the flow
+(``flow/scripts/merger_hold.tcl``, a25eeb3) therefore runs as sessions of their own: extraction
+of the ECO database, hold repair on it (10 ps to spare, only the new cells legalised, their nets'
+wires destroyed), and the route, which ``merger_hold_route.sh`` runs again in a fresh session
+after a DRT-1231 stop with the named pin's net destroyed as well. From ``make merger-gds
+merger-final-views`` on a25eeb3 in the build folder of merger-signoff-12:
+
+.. code-block:: text
+
+   hold, routed: ff setup 351.1 ps, hold -2.3 ps
+   hold, after repair: ff setup 351.1 ps, hold 10.9 ps
+   hold: 6 cells added or resized: hold8561 hold8560 hold8559 hold8558 hold8557 hold8556
+   hold route: try 1 stopped on DRT-1231 at u_ingress_fifo.store\[5\]\[14\]$_DFFE_PP_/SE
+   hold route: try 2 routed
+   final: ss setup 19.2 ps, hold 26.5 ps
+   final: ff setup 351.1 ps, hold 9.0 ps
+
+The whole sign-off run on it (``signoff run signoff/rrm_merger.toml --record``, merger-signoff-17)::
+
+   PASS  slack        36 of 36 items passed, 56 s
+   SIGNOFF PASS rrm_merger: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+merger-signoff-16 is the same stage run first from a separate build folder with the scripts of
+a25eeb3 (its extraction by an earlier draft of the same commands); its hold stage database is
+byte for byte the one of merger-signoff-17, and its run gave the same figures, with SIGNOFF FAIL
+only because the pending hold row still stood with nothing failing under it. The scan shift
+simulation of the new final netlist passes and its broken copy fails (``make merger-scan-sim``);
+idle power of the partition alone is 6.14% of full load (``idle_power.sh merger``: 0.8458 of
+13.7839 mW).
+
+=============================== ============ ============ ============ ============ ============
+Figure                          signoff-10   signoff-11   signoff-12   signoff-13   signoff-17
+=============================== ============ ============ ============ ============ ============
+Setup slack, func SS            +5.1 ps      +18.9 ps     +18.7 ps     -13.4 ps     +19.2 ps
+Hold slack, func FF             +12.3 ps     +13.2 ps     -2.3 ps      +28.1 ps     +9.0 ps
+Signal slew over 320 ps, SS     none         5 pins       none         none         none
+Cell area                       3,185.5 um2  3,182.8 um2  3,184.7 um2  3,506.8 um2  3,185.1 um2
+Wire length                     196,022 um   188,840 um   189,260 um   194,860 um   189,261 um
+Power, peak workload            47.5 mW      47.3 mW      47.3 mW      47.6 mW      47.3 mW
+Verdict                         PASS         FAIL         FAIL         FAIL         PASS
+=============================== ============ ============ ============ ============ ============
+
+The runs are merger-signoff-10 to 13 and 17. merger-signoff-10 is on the earlier host.

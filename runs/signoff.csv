@@ -10,18 +10,18 @@ rrm_merger,bench_rel_latency_max_cycles,4
 rrm_merger,bench_short_beats_per_kcycle,1000
 rrm_merger,bench_workload_peak_from_ns,4059
 rrm_merger,bench_workload_peak_to_ns,4570
-rrm_merger,cell_area_um2,3184.71
+rrm_merger,cell_area_um2,3185.15
 rrm_merger,core_area_um2,15554.2
 rrm_merger,die_area_um2,15826.7
 rrm_merger,excepted_endpoints,0
 rrm_merger,exceptions,4
-rrm_merger,hold_slack_ns,-0.002283
+rrm_merger,hold_slack_ns,0.008954
 rrm_merger,period_ns,1
-rrm_merger,power_mw,47.3304
-rrm_merger,setup_slack_ns,0.018687
+rrm_merger,power_mw,47.3315
+rrm_merger,setup_slack_ns,0.01918
 rrm_merger,synth_cells,19235
 rrm_merger,timed_endpoints,14398
-rrm_merger,wire_length_um,189255
+rrm_merger,wire_length_um,189261
 rrm_top,bench_beats_per_kcycle,1000
 rrm_top,bench_release_latency_cycles,10
 rrm_top,cell_area_um2,7272.04

@@ -21,17 +21,17 @@ from `make function`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 1.0 GHz in func and scan_shift at SS, TT, FF | setup +18.7 ps at SS, hold -2.3 ps at FF at 2 endpoints; SIGNOFF OPEN on hold (SIGNOFF PASS on the earlier host, merger-signoff-10: +5.1 ps, +12.3 ps) | merger-signoff-14 |
+| Core clock, partition | 1.0 GHz in func and scan_shift at SS, TT, FF | setup +19.2 ps at SS, hold +9.0 ps at FF; SIGNOFF PASS | merger-signoff-17 |
 | Core clock, top | 1.0 GHz in func, func_off, scan_shift at SS, TT, FF | setup -100.5 ps at SS in func (299 endpoints), -102.9 ps in func_off; hold -19.7 ps at SS (2 endpoints) and -23.0 ps at FF (218); outputs met; SIGNOFF FAIL | top-signoff-13 |
 | Flat timing across the hierarchy | met at SS and FF in every mode | func: setup -68.9 ps and hold -54.6 ps at SS, hold -36.7 ps at FF; func_off: setup -102.9 ps at SS, hold -22.9 ps at FF; 0 unconstrained, 45,776 endpoints held by case analysis in func_off | own checks on top-signoff-13 |
 | Throughput | 1,000 beats per kilocycle per instance | 1,000 (partition workload), 1,000 (top workload, 8 instances) | bench, 959c6c6 |
 | Latency, last beat to decoder | at most 12 cycles | 10 (worst of N = 1, 2, 3, 4, 5, 512) | bench `+test=latency`, 959c6c6 |
-| Instance utilization | 54% | 53.7% placed, 57% after the clock tree, routing and ECO (the ECO's hold buffers for 25 ps of margin) | merger-place-5, merger-signoff-14 |
+| Instance utilization | 54% | 53.7% placed, 57% after the clock tree, routing, ECO and hold stage (the ECO's hold buffers for 25 ps of margin) | merger-place-5, merger-signoff-17 |
 | Outline | top at most 195,000 um2, partition at most 15,900 um2, 2:1, channels at most 12 um | 622.352 x 311.560 um = 193,900 um2 (1.998), channels 11.964 um; partition 141.588 x 111.780 um = 15,826.7 um2 | top-place-5, merger-signoff-10 |
 | Cells | about 169,000 placed (8 x 19,000 + 17,000) | 8 x 19,252 + 43,164 = 197,180 placed on this host (196,996 on the earlier one); the top's size is 33,851 cells at synthesis and 43,164 placed (`doc/plan.rst` derives 33,914 and 43,180), and its last final netlist had 49,449 | merger-place-6, top-place-16, top-route-13 |
 | SLVT | at most 25% of cells | partition 4.4%, top 11.5%, total 5.8% (final netlists) | own checks on merger-signoff-10, top-signoff-13 |
-| Idle standard-cell power | at most 15% of full load | total 5.31% (7.29 of 137.15 mW); partition 6.03%; top alone 28.27% | own checks on merger-signoff-10, top-signoff-13 |
-| Partition power, peak workload | (input to the top's IR) | 47.3 mW (47.5 mW in merger-signoff-10, from which the top's IR figures come) | merger-signoff-14 |
+| Idle standard-cell power | at most 15% of full load | total 5.31% (7.29 of 137.15 mW); partition 6.03% (6.14% on merger-signoff-17, `idle_power.sh merger`); top alone 28.27% | own checks on merger-signoff-10, top-signoff-13 |
+| Partition power, peak workload | (input to the top's IR) | 47.3 mW (47.5 mW in merger-signoff-10, from which the top's IR figures come) | merger-signoff-17 |
 
 Static IR drop per rail, from the sign-off runs' analysis at the peak workload. The requirement
 is 3% at 1.25 times peak, and the budget splits it into 0.3% for the partition and 2.1% for the
@@ -62,13 +62,15 @@ fifteenth pass's put in 2, and the second route came out with 5 overflows, 99,80
 and -286.3 ps at SS (the fifteenth pass: 0 overflows, -14.8 ps). Its detailed route, final, GDS
 and whole sign-off run have not been made.
 
-The partition is not signed off on this host. Rebuilt from its committed inputs, it does not
-repeat merger-signoff-10, which passed on the earlier host (`runs/merger_rebuild.rst`). Its ECO
-now gives each band buffer's input leg a driver of its own, which cleared the 5 slew pins of the
-first rebuild, and the whole run misses hold at FF by 2.3 ps at 2 endpoints in the rmw pipeline
-(merger-signoff-14, SIGNOFF OPEN with the row in `signoff/pending`). A wider hold margin moved
-the miss to setup (merger-signoff-13). The ECO repairs hold with 25 ps to spare, since flat
-timing reads hold inside an instance 4 to 6 ps worse than the partition alone.
+The partition is signed off on this host: SIGNOFF PASS in merger-signoff-17 (a25eeb3), setup
++19.2 ps at SS and hold +9.0 ps at FF (`runs/merger_rebuild.rst`). Rebuilt from its committed
+inputs, it did not repeat merger-signoff-10, which passed on the earlier host. Its ECO now gives
+each band buffer's input leg a driver of its own, which cleared the 5 slew pins of the first
+rebuild, and repairs hold with 25 ps to spare, since flat timing reads hold inside an instance 4
+to 6 ps worse than the partition alone. Its route still read 2 endpoints of the rmw pipeline
+2.3 ps short at FF (merger-signoff-14), so a hold stage after the ECO repairs hold once more on
+its extracted route (6 hold buffers) and routes again. The top has not yet been built on this
+partition: its views changed, so the top's next pass starts at the clock tree.
 
 The top is not signed off. Its last whole run, on the RTL before the repairs, is top-signoff-13,
 on the route-only final of the thirteenth pass (`runs/top_pass13.rst`): SIGNOFF FAIL on setup, hold and slew, with the
@@ -108,15 +110,10 @@ Closed:
   freeze, below),
   the reference model and self-checking benches; the lock,
   design, bench, coverage and mutant checks pass in CI at both levels.
+- The partition's layout, signed off on this host (merger-signoff-17).
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- The partition's hold at FF on this host, -2.3 ps at 2 endpoints (merger-signoff-14): both paths
-  launch and capture on clock leaves that hang on wires across the SRAMs, 80 ps apart, and the
-  ECO's route reads them 27.3 ps worse than its repair. A trial stage that repaired hold on the
-  ECO's extracted route (6 hold buffers) stopped in its detailed route on a pin-access error far
-  from its change; with that pin's net routed again, its route ended with 29 spacing markers on
-  clock nets at clock gates (`runs/merger_rebuild.rst`). It is not in the flow.
 - The repaired top's layout and sign-off run: its global route stage failed (above).
 - The top misses in top-signoff-13: setup -100.5 ps at SS (299 endpoints; channel valid inputs
   into their clock gates, channel read pointers into the crossbar grants), hold -19.7 ps at SS
