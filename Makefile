@@ -52,12 +52,6 @@ check-cases: build/rrm_merger/5_place.odb build/rrm_top/2_floorplan.odb
 	! TOP_CHECK_CASE=tests/cases/top_bad_floorplan.tcl openroad -no_init -no_splash -exit scripts/check_top_floorplan.tcl > build/ci/top_bad_floorplan.log 2>&1
 	grep -q "check_top_floorplan: 3 failures" build/ci/top_bad_floorplan.log
 	bash tests/check_clamps_test.sh build/rrm_top/1_synth.v
-	printf 'data[1]\n' > build/ci/spef_drop.txt
-	python3 flow/scripts/spef_drop_nets.py tests/cases/spef_drop_nets.spef build/ci/spef_drop.txt build/ci/spef_drop.spef
-	! grep -q '^\*D_NET \*1 ' build/ci/spef_drop.spef
-	grep -q '^\*D_NET \*2 ' build/ci/spef_drop.spef
-	printf 'data[1]\nmissing_net\n' > build/ci/spef_drop_missing.txt
-	! python3 flow/scripts/spef_drop_nets.py tests/cases/spef_drop_nets.spef build/ci/spef_drop_missing.txt build/ci/spef_drop_missing.spef
 
 # CONTINUOUS INTEGRATION
 CI_STAGES = function merger-place merger-check merger-early merger-views top-early top-floorplan top-check check-cases

@@ -207,7 +207,8 @@ The test command is `make ci`. `.ci/run` checks the tools and calls it.
 The top's final stage takes its routed database as it is. The ECO that the top had on its
 extracted route (`flow/scripts/top_extract.tcl`, `top_eco.tcl` and `spef_drop_nets.py`) is outside
 the build and CI, since none of its runs could be kept (Status); the scripts run at commit
-21f555c, as `make top-eco` there.
+21f555c, as `make top-eco` there, where CI also tests `spef_drop_nets.py` on
+`tests/cases/spef_drop_nets.spef`.
 
 Tools the project needs, all on the machine: `signoff` (the project's sign-off command; only its
 SIGNOFF PASS signs the design off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
