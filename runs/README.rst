@@ -110,6 +110,7 @@ top-cts-16        rrm_top    f2a87a6    clock tree -60.2             +5.6 FF    
 top-groute-16     rrm_top    f2a87a6    glob. rte  -286.3     -101.5 -16.9 FF 5             1,021 hold buffers; stage failed
 merger-signoff-16 rrm_merger a25eeb3    sign-off   +19.2      0      +9.0 FF  0     0       hold stage, own folder; pending row
 merger-signoff-17 rrm_merger a25eeb3    sign-off   +19.2      0      +9.0 FF  0     0       hold stage; PASS, --record
+top-cts-17        rrm_top    f2a87a6    clock tree -60.2             +5.1 FF                2,665 hold buffers; merger-signoff-17 views
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build

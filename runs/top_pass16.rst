@@ -88,10 +88,29 @@ than the repair's 15 ps of hold slack::
 
 Two thirds of the hold repair's work is therefore on the edge inputs, whose border nets are kept
 from repair, so their buffers went onto the spine nets in front of the channel entries, in the
-spine's crowded middle. Their hold delay would have room in the buffer that the stage moves to
-the spine's edge above each pin, or in the border; the same inputs miss setup too (``ch_valid[4]``
-above), and whether their setup leaves room for it was not read. No such change has been made.
+spine's crowded middle. A second session of the same steps listed setup at SS and hold at FF
+for every endpoint that a channel input reaches (1,946): each of the 733 endpoints under the
+hold margin has at least 212.6 ps of setup slack at SS at the first route (the least,
+``ch_slot[37]`` into ``g_channel[9]``'s entries), so their hold delay can stand anywhere on
+their path; the setup misses of the channel inputs (``ch_valid[4]`` above) are on endpoints
+outside those 733, the worst of them the channel clock gates' enables.
 
-Not carried further: the stage failed, so the route, the final, the GDS and the whole sign-off
-run of the repaired top have not been made. The next pass starts at the clock tree, since the
-partition's views change with its hold stage (``merger_rebuild.rst``).
+The clock tree again on the signed-off partition (top-cts-17)
+--------------------------------------------------------------
+
+The partition's hold stage (merger-signoff-17) changed its timing views but not its abstract, so
+``make top-cts`` on a1bc1cc reran the tree alone, on the stitched database of this pass; the
+partition's insertion figures stayed at 342.1 ps (SS) and 197.2 ps (FF)::
+
+   cts: register clock at 312.0 ps, core clock at 757.8 ps, 17 delay buffers
+   [INFO RSZ-0032] Inserted 2665 hold buffers.
+   cts, after repair: ss setup -60.2 ps, hold 18.2 ps
+   cts, after repair: ff setup 125.3 ps, hold 5.1 ps
+   cts, after repair: gate enables, ss setup -45.1 ps, 27 of 332 below zero
+
+It took about 15 minutes and ended with 47,221 cells. Its first route reads as top-cts-16's did
+(-142.6 ps at SS, FF hold -16.1 ps).
+
+Not carried further: the global route stage failed, so the route, the final, the GDS and the
+whole sign-off run of the repaired top have not been made. The next global route starts from
+top-cts-17's database.
