@@ -144,6 +144,54 @@ estimate_parasitics -global_routing
 report_corner_slacks "route, global"
 report_top_timing 6_groute_before_repair
 
+# EDGE INPUT HOLD DELAYS
+# At the first route, 733 of the 1,101 endpoints under the hold margin at FF start at the channel
+# input ports, each with at least 212.6 ps of setup slack at SS. With their border nets kept from
+# repair, the hold repair put its 1,021 buffers on the spine nets in front of the channel entries,
+# in the spine's crowded middle, and the second route detoured around them (top-groute-16:
+# 5 overflows, -286.3 ps). Each channel input whose hold slack behind its spine-edge buffer is under
+# the margin now gets up to four BUFx2 stages at that buffer, about 10 ps each at FF, where its
+# setup keeps 50 ps more than the delay takes. In trials on top-cts-17 this left the hold repair
+# 437 endpoints and 420 buffers, against 1,143 and 972 without (runs/top_pass16.rst). The router
+# then runs its first pass again, so that repair reads the new nets routed.
+set hold_margin 15.0
+set hold_step 10.0
+set edge_delays 0
+set edge_ports 0
+foreach bterm [edge_inputs] {
+  if {![regexp {^ch_} [$bterm getName]]} continue
+  set head {}
+  foreach link [edge_chain $bterm] {
+    lassign $link net cell in_border
+    if {!$in_border} {
+      set head $cell
+      break
+    }
+  }
+  if {$head eq {}} continue
+  set pin [get_pins [$head getName]/Y]
+  set slack [get_property $pin slack_min]
+  if {$slack eq "" || $slack eq "INF" || $slack >= $hold_margin} continue
+  set count [expr {min(4, int(ceil(($hold_margin - $slack) / $hold_step)))}]
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || $setup < $count * $hold_step + 50.0} continue
+  lassign [$head getLocation] x y
+  set out [[$head findITerm Y] getNet]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$out getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name edge_hold
+    incr edge_delays
+  }
+  incr edge_ports
+}
+puts "edge inputs: $edge_delays hold delay buffers at the spine edge for $edge_ports ports"
+legalize
+check_placement -verbose
+global_route -congestion_iterations 5 -allow_congestion -resistance_aware -critical_nets_percentage 10 \
+  -congestion_report_file $reports/6_groute_congestion_delays.rpt
+estimate_parasitics -global_routing
+report_corner_slacks "route, global, edge hold delays"
+
 # REPAIR ON GLOBAL ROUTES
 # The extraction of the seventh pass loaded the worst paths' stages 14.5% more than this
 # estimate and came out 81 ps slower at SS on its 20 worst setup paths, and up to 14 ps worse on
