@@ -111,6 +111,31 @@ partition's insertion figures stayed at 342.1 ps (SS) and 197.2 ps (FF)::
 It took about 15 minutes and ended with 47,221 cells. Its first route reads as top-cts-16's did
 (-142.6 ps at SS, FF hold -16.1 ps).
 
+Hold delays at the spine edge (trials)
+--------------------------------------
+
+Two sessions on top-cts-17's database (outside the repository, 4 threads each) ran the global
+route stage's steps to the first route, routed it again with 5 congestion iterations and then
+ran the stage's hold repair alone (15 ps margin, border nets kept), one as it is and one after
+putting BUFx2 stages, up to four, at the spine-edge buffer of each channel input whose hold slack
+behind that buffer was under the margin (one stage for each 10 ps short)::
+
+                                   as it is        with the delays
+   delay buffers at the edge       0               586 at 354 ports
+   before repair, SS setup         -142.0 ps       -147.4 ps
+   before repair, SS hold          -8.8 ps         +0.7 ps
+   before repair, FF hold          -15.4 ps        -4.5 ps
+   endpoints for the hold repair   1,143           437
+   hold buffers from the repair    972             420
+   after repair, hold SS / FF      +15.1 / +15.0   +15.3 / +15.0 ps
+   after repair, SS setup          -142.0 ps       -147.4 ps
+
+A third session with a guard that keeps 50 ps of setup beyond the delay at each buffer left no
+port out, and its figures before repair were the same. The delays cost 5.4 ps of setup at SS
+before the setup repair; which path that is was not read. The global route stage puts these delays
+in after its first route from 4ab2eed on; its steps to that point, run on top-cts-17's database,
+gave the same 586 buffers and slacks. A whole run of the stage with them has not been made.
+
 Not carried further: the global route stage failed, so the route, the final, the GDS and the
 whole sign-off run of the repaired top have not been made. The next global route starts from
 top-cts-17's database.

@@ -59,8 +59,12 @@ partition, as the sixteenth pass (`runs/top_pass16.rst`: 33,851 cells at synthes
 placed, -16.5 ps; clock tree -60.2 ps at SS after repair, top-cts-16). Its global route stage
 failed (top-groute-16): the repair on the first route put in 1,021 hold buffers, where the
 fifteenth pass's put in 2, and the second route came out with 5 overflows, 99,802 um more wire
-and -286.3 ps at SS (the fifteenth pass: 0 overflows, -14.8 ps). Its detailed route, final, GDS
-and whole sign-off run have not been made.
+and -286.3 ps at SS (the fifteenth pass: 0 overflows, -14.8 ps). Two thirds of those hold
+endpoints start at the channel input ports, with at least 212.6 ps of setup slack at SS; the
+global route stage now gives them hold delay at their spine-edge buffers before the repair,
+which in trials left the repair 420 buffers rather than 972, but the stage has not been run with
+it. The tree was built again on the signed-off partition's views (top-cts-17, -60.2 ps). The
+detailed route, final, GDS and whole sign-off run of the repaired top have not been made.
 
 The partition is signed off on this host: SIGNOFF PASS in merger-signoff-17 (a25eeb3), setup
 +19.2 ps at SS and hold +9.0 ps at FF (`runs/merger_rebuild.rst`). Rebuilt from its committed
