@@ -73,8 +73,9 @@ each band buffer's input leg a driver of its own, which cleared the 5 slew pins 
 rebuild, and repairs hold with 25 ps to spare, since flat timing reads hold inside an instance 4
 to 6 ps worse than the partition alone. Its route still read 2 endpoints of the rmw pipeline
 2.3 ps short at FF (merger-signoff-14), so a hold stage after the ECO repairs hold once more on
-its extracted route (6 hold buffers) and routes again. The top has not yet been built on this
-partition: its views changed, so the top's next pass starts at the clock tree.
+its extracted route (6 hold buffers) and routes again. Its timing views changed and its
+abstract did not, so the top's tree was built again on them (top-cts-17); the top's stages after
+the tree have not run on this partition.
 
 The top is not signed off. Its last whole run, on the RTL before the repairs, is top-signoff-13,
 on the route-only final of the thirteenth pass (`runs/top_pass13.rst`): SIGNOFF FAIL on setup, hold and slew, with the
