@@ -25,9 +25,9 @@ TOP_ORFS_RESULTS = $(TOP_BUILD)/orfs/results/asap7/rrm_top/base
 TOP_ORFS_REPORTS = $(TOP_BUILD)/orfs/reports/asap7/rrm_top/base
 
 TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
-# Detailed routing runs on 12 threads; the thread counts are fixed so that a stage repeats
-# exactly.
-TOP_ROUTE_THREADS = 12
+# Detailed routing runs on 8 threads, so that another run of 4 to 6 threads fits beside it; the
+# thread counts are fixed so that a stage repeats exactly.
+TOP_ROUTE_THREADS = 8
 TOP_ROUTE_OPENROAD = openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit
 TOP_CORNERS = flow/scripts/top_corners.tcl $(TOP_SETUP)
 TOP_SDC = constraints/rrm_top_func.sdc constraints/rrm_top_func_off.sdc constraints/rrm_top_scan_shift.sdc
