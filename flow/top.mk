@@ -79,6 +79,9 @@ $(TOP_STAMPS)/cts: top-force $(TOP_MERGER_VIEWS)/rrm_merger_insertion_ss.txt $(T
 $(TOP_STAMPS)/route: top-force
 	$(call top_stamp,flow/scripts/top_route.tcl $(TOP_CORNERS))
 
+$(TOP_STAMPS)/closure: top-force
+	$(call top_stamp,flow/scripts/top_closure.tcl flow/scripts/top_eco_procs.tcl $(TOP_CORNERS) $(TOP_SDC))
+
 $(TOP_STAMPS)/final: top-force
 	$(call top_stamp,flow/scripts/top_final.tcl flow/scripts/top_clock_report.tcl $(TOP_CORNERS) $(TOP_SDC))
 
@@ -144,13 +147,19 @@ top-route: $(TOP_BUILD)/6_1_route.odb
 $(TOP_BUILD)/6_1_route.odb: $(TOP_BUILD)/6_groute.odb $(TOP_STAMPS)/route
 	$(TOP_ROUTE_OPENROAD) flow/scripts/top_route.tcl > $(TOP_LOGS)/6_1_route.log 2>&1 || { tail -30 $(TOP_LOGS)/6_1_route.log; exit 1; }
 
-# The final stage takes the routed database as it is, and writes the database, the DEF that the
-# GDS is streamed from, the netlist and the SPEF. The top's earlier ECO on the extracted route
+# The closure stage repairs the routed database on its own extraction and routes the nets that
+# the repair changed, on the route's thread count.
+top-closure: $(TOP_BUILD)/6_2_closure.odb
+$(TOP_BUILD)/6_2_closure.odb: $(TOP_BUILD)/6_1_route.odb $(TOP_STAMPS)/closure
+	$(TOP_ROUTE_OPENROAD) flow/scripts/top_closure.tcl > $(TOP_LOGS)/6_2_closure.log 2>&1 || { tail -30 $(TOP_LOGS)/6_2_closure.log; exit 1; }
+
+# The final stage takes the closed database, and writes the database, the DEF that the GDS is
+# streamed from, the netlist and the SPEF. The top's earlier ECO on the extracted route
 # (flow/scripts/top_extract.tcl, top_eco.tcl, spef_drop_nets.py) is outside the build: none of its
 # runs could be kept (README, Status).
 top-final: $(TOP_BUILD)/6_final.odb
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_1_route.odb $(TOP_STAMPS)/final
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_2_closure.odb $(TOP_STAMPS)/final
 	$(TOP_OPENROAD) flow/scripts/top_final.tcl > $(TOP_LOGS)/6_final.log 2>&1 || { tail -30 $(TOP_LOGS)/6_final.log; exit 1; }
 
 # The instances' cells come from the partition's own GDS. The kit's SRAM macro has an abstract
@@ -202,7 +211,7 @@ top-sources-check: $(TOP_BUILD)/3_pdn.odb
 	SOURCES_TOML=$(TOP_BUILD)/rrm_top_sources.toml openroad -no_init -no_splash -exit scripts/bump_sources.tcl > $(TOP_LOGS)/sources.log 2>&1 || { tail -20 $(TOP_LOGS)/sources.log; exit 1; }
 	cmp $(TOP_BUILD)/rrm_top_sources.toml signoff/rrm_top_sources.toml || { echo "signoff/rrm_top_sources.toml is stale: copy $(TOP_BUILD)/rrm_top_sources.toml"; exit 1; }
 
-.PHONY: top-stitch top-cts top-route top-final top-gds top-signoff top-sources-check top-scan-sim top-picture
+.PHONY: top-stitch top-cts top-route top-closure top-final top-gds top-signoff top-sources-check top-scan-sim top-picture
 top-signoff: $(TOP_BUILD)/6_final.gds top-sources-check
 	signoff run signoff/rrm_top.toml -j $(TOP_THREADS) --out build/signoff/rrm_top
 

@@ -14,8 +14,7 @@ top-cts      ``top_cts.tcl``                ``5_2_cts.odb``
 top-grepair  ``top_grepair.tcl``            ``6_0_grepair.odb``
 top-groute   ``top_groute.tcl``             ``6_groute.odb``
 top-route    ``top_route.tcl``              ``6_1_route.odb``
-(extract)    ``top_extract.tcl``            ``6_1_route.spef``
-top-eco      ``top_eco.tcl``                ``6_2_eco.odb``
+top-closure  ``top_closure.tcl``            ``6_2_closure.odb``
 top-final    ``top_final.tcl``              ``6_final.odb``, ``.def``, ``.v``, ``.spef``
 top-gds      KLayout ``def2stream.py``      ``6_final.gds``, with the partition's GDS
 ============ ============================== ================================================

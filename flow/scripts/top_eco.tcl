@@ -9,23 +9,7 @@ set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
 
-# Each net's pins, their places and their cells' footprints, to find the wires that repair
-# invalidates. A resized cell has other pin shapes; a threshold swap keeps the layout of its pins,
-# so the cell's name is compared without its threshold suffix.
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set places {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set footprint [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]
-      lappend places "[$inst getName]/[[$iterm getMTerm] getName] $footprint [$inst getLocation] [$inst getOrient]"
-    }
-    dict set pins [$net getName] [lsort $places]
-  }
-  return $pins
-}
+source flow/scripts/top_eco_procs.tcl
 
 remove_fillers
 set before [net_pins]
@@ -210,35 +194,12 @@ foreach bterm [edge_inputs] {
 puts "eco: $edge_moved new hold buffers of edge inputs moved from the border to the spine"
 report_corner_slacks "eco, edge input buffers moved"
 
-# Cells that the ECO neither added, resized nor moved are locked while the others are legalised. In
-# run top-eco-6 the legaliser moved their neighbours as well, 1,957 nets had to be routed again
-# and the detailed route did not converge; now only the changed cells' nets are.
-set locked [lmap inst [$block getInsts] {
-  set name [$inst getName]
-  expr {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && ![dict exists $moved_cells $name] &&
-        [dict get $masters $name] eq [[$inst getMaster] getName] ? $inst : [continue]}
-}]
-foreach inst $locked {
-  $inst setPlacementStatus LOCKED
-}
-legalize
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Cells that the ECO neither added, resized nor moved are locked while the others are legalised.
+legalize_changed $masters $moved_cells
 report_corner_slacks "eco, after repair"
 
 # Wires of nets whose pins changed or moved are destroyed and routed again.
-set after [net_pins]
-set touched 0
-dict for {name places} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
-}
+set touched [destroy_changed_wires $before]
 puts "eco: $touched nets to route again"
 # The nets routed again are assigned to layers by their resistance, the worst 30% by slack, as
 # in the global route stage. Without it the incremental route took the wires across the instance
@@ -249,54 +210,8 @@ global_route -end_incremental -resistance_aware -critical_nets_percentage 30 \
   -congestion_report_file $reports/6_2_congestion.rpt
 
 # ROUTE AND FILL
-# An incremental detailed route can stop with DRT-1231 on a pin of a net that was not touched,
-# whose access the new and moved cells have closed. The router names the pin only in the log, so
-# the stage reads its own log for such pins, destroys their nets' wires as well and routes again,
-# at most three times. Any other error, or a DRT-1231 whose pin the log does not name, stops it.
-proc eco_detailed_route {} {
-  global build reports
-  set log $build/logs/6_2_eco.log
-  set seen {}
-  for {set attempt 1} {1} {incr attempt} {
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    if {![catch {detailed_route -output_drc $reports/6_2_eco_drc.rpt -droute_end_iter 20 -verbose 1} err]} {
-      return
-    }
-    if {$attempt > 3 || ![string match *DRT-1231* $err] || ![file exists $log]} {
-      error "eco: detailed route stopped: $err"
-    }
-    set file [open $log]
-    set pins {}
-    foreach {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} [read $file]] {
-      lappend pins $pin
-    }
-    close $file
-    set nets {}
-    foreach pin [lsort -unique $pins] {
-      if {[lsearch -exact $seen $pin] >= 0} continue
-      lappend seen $pin
-      set iterm [[ord::get_db_block] findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: DRT-1231 names pin $pin, which has no net in the database"
-      }
-      lappend nets [$iterm getNet]
-    }
-    if {![llength $nets]} {
-      error "eco: DRT-1231 without a new pin in $log"
-    }
-    set_routing_layers -signal M2-M8 -clock M4-M7
-    global_route -start_incremental
-    foreach net $nets {
-      puts "eco: attempt $attempt, wires of [$net getName] destroyed (a pin without access)"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
-  }
-}
 if {$touched} {
-  eco_detailed_route
+  eco_detailed_route 6_2_eco
   report_router_markers $reports/6_2_eco_drc.rpt 6_2_eco
 }
 if {![design_is_routed]} {

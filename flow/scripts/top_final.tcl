@@ -1,5 +1,5 @@
 source flow/scripts/top_corners.tcl
-load_top_db $build/6_1_route.odb
+load_top_db $build/6_2_closure.odb
 set ::clock_tree_built 1
 set reports $build/reports
 

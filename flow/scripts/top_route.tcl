@@ -25,17 +25,16 @@ if {[llength $off_track]} {
 set ::clock_tree_built 1
 set reports $build/reports
 
-# Detailed routing is only worth its time with setup nearly met: at SS the worst path within
-# 100 ps and the total within 6 ns. A few port paths short by less than that are left to the ECO
-# on the routed database, which repairs on extracted parasitics. Most of the total has each time
-# come from the decoder ready inputs into their port's head registers, a class whose worst path
-# the ECO either mends or not whatever the count: the thirteenth pass's global route ended at
-# -36.2 ps and -2.57 ns (top-groute-13), the eighteenth's at -42.6 ps and -5.09 ns with 244 of its
-# 328 failing endpoints in that class (top-groute-18b). Further repair at global route did not
-# remove it: on top-groute-18b's routes, rerouting only the nets that it changed, it came to
-# -43.5 ps and -4.25 ns, and with a full route after it the route was lost (runs/top_pass18.rst,
-# runs/top_pass19.rst). The total was 1 ns until the thirteenth pass and 3 ns until the
-# eighteenth.
+# Detailed routing is only worth its time with setup nearly met: at SS the worst path within 100 ps
+# and the total within 6 ns. A few port paths short by less than that are left to the ECO on the
+# routed database, which repairs on extracted parasitics. Most of the total has each time come from
+# the decoder ready inputs into their port's head registers, a class whose worst path the ECO either
+# mends or not whatever the count: the thirteenth pass's global route ended at -36.2 ps and -2.57 ns
+# (top-groute-13), the eighteenth's at -42.6 ps and -5.09 ns with 244 of its 328 failing endpoints
+# in that class (top-groute-18b). Further repair at global route did not remove it: on
+# top-groute-18b's routes, rerouting only the nets that it changed, it came to -43.5 ps and
+# -4.25 ns, and with a full route after it the route was lost (runs/top_pass18.rst). The total was
+# 1 ns until the thirteenth pass and 3 ns until the eighteenth.
 estimate_parasitics -global_routing
 # Read after the parasitics, so that the port budgets count from the register nearest the mean
 # arrival that they give (see the ECO stage).
