@@ -12,6 +12,10 @@ The block is not signed off. Every figure below names the run of the run table t
 The release database is the route-only final of the thirteenth pass (``top-route-13``, signed in
 ``top-signoff-13``) on the partition of ``merger-signoff-10``; figures from the seventh pass
 (``top-signoff-7``) are named as such where they were not measured again.
+The top with the RTL repairs since that release has its own layout and whole sign-off run, the
+closure stage's final of the eighteenth pass (``top-signoff-18b``, SIGNOFF FAIL: setup -114.5 ps
+at SS and 365 slew pins, hold and outputs met), which is not a release; the README's status and
+the pending list give its figures. The tables below are those of the release.
 
 Outline and pins
 ----------------

@@ -123,6 +123,11 @@ top-grtrial-17    rrm_top    b098d18    glob. rte  -86.4      -18.1  -0.6 FF  0 
 top-grepair-18    rrm_top    b098d18    glob. rte  -67.4             +12.9 FF 24            first route's overflow; 16 hold buffers
 top-groute-18     rrm_top    b098d18    glob. rte  -352.5     -132.3 -59.2 FF 4             crossings critical; stage failed
 top-groute-18b    rrm_top    b098d18    glob. rte  -42.6      -5.09  -1.8 FF  0             plain second route; 1,136,183 um
+top-grincr-18     rrm_top    b098d18    glob. rte  -43.5      -4.25  +6.1 FF  0             top-groute-18b repaired, changed nets rerouted; not kept
+top-route-18      rrm_top    b098d18    route      -136.2     -14.61 -13.0 FF 0     0       52,428, route alone, extracted
+top-signoff-18    rrm_top    b098d18    sign-off   -136.2     -14.61 -12.7 FF 0     0       route alone; output -44.7 ps; FAIL
+top-closure-18    rrm_top    b098d18    route      -114.5     -15.40 +2.5 FF  0     0       52,634; 106 slew, 56 hold buffers
+top-signoff-18b   rrm_top    b098d18    sign-off   -114.5     -15.63 +2.5 FF  0     0       52,634; closure final; FAIL
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build
@@ -176,8 +181,8 @@ Records:
 - ``top_pass17.rst``: the seventeenth pass, on the RTL with the held-word repair as well, to its
   failed global route, with two placements of the same inputs.
 - ``top_pass18.rst``: the eighteenth pass, on the seventeenth's placement with the register
-  trunk and the crossings made critical for the second route, to its failed global route, with
-  the placement trials not kept.
+  trunk, through its global route, detailed route and closure stage to its two sign-off runs,
+  with the trials not kept.
 - ``release_1_0.rst``: release 1.0, its verdicts, figures and what was not done.
 - ``top_abort_quiet.rst``: the top's abort word behind a full decoder port and the quiet time
   after ``rst_n``, with the bench runs before and after the repair.

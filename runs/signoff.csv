@@ -24,16 +24,16 @@ rrm_merger,timed_endpoints,14398
 rrm_merger,wire_length_um,189261
 rrm_top,bench_beats_per_kcycle,1000
 rrm_top,bench_release_latency_cycles,10
-rrm_top,cell_area_um2,7272.04
+rrm_top,cell_area_um2,7637.15
 rrm_top,core_area_um2,183777
 rrm_top,die_area_um2,193900
-rrm_top,excepted_endpoints,19
+rrm_top,excepted_endpoints,20
 rrm_top,exceptions,22
-rrm_top,hold_slack_ns,-0.02301
+rrm_top,hold_slack_ns,0.002525
 rrm_top,max_delays_ns,7
 rrm_top,period_ns,1
-rrm_top,power_mw,399.013
-rrm_top,setup_slack_ns,-0.102934
-rrm_top,synth_cells,33906
-rrm_top,timed_endpoints,43102
-rrm_top,wire_length_um,988588
+rrm_top,power_mw,398.006
+rrm_top,setup_slack_ns,-0.114531
+rrm_top,synth_cells,33687
+rrm_top,timed_endpoints,43077
+rrm_top,wire_length_um,1.01548e+06
