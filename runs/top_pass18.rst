@@ -317,7 +317,9 @@ that finishes:
   iteration had 2.2 million violations half way through (28,845 at the end of the route stage's
   first iteration), and the run was stopped.
 - Slew and hold repair, every other signal wire destroyed after the incremental route and its
-  guide kept: finished. That run is top-closure-18::
+  guide kept: finished. That run is top-closure-18. It ran the script before its locking
+  legalization and its wire removal moved into procedures of ``top_eco_procs.tcl``, with the same
+  commands::
 
      closure, extracted route: ss setup -136.2 ps, hold -3.2 ps; ff hold -13.0 ps; tns -14.61 ns
      [INFO RSZ-0034] Found 131 slew violations.
