@@ -648,14 +648,17 @@ Run                        Checks
                            ``LOST_COUNT`` and ``dec_abort`` checked, an AXI access in the
                            first cycle after, then power-up and a checked merge
 ``+test=ack_fault``        an acknowledge lost while on, then one that never rises, each
-                           followed by a clean power-up and merge
+                           followed by a clean power-up and merge, with an AXI reset in
+                           ``OFF`` that clears the sticky bit of the loss and of a first
+                           acknowledge time-out
 ``+then=abort_full_port``  after ``+test=ack_fault`` in the same run: a codeword with words 4
                            and 5 in its decoder port register when an acknowledge loss, an
                            AXI reset and a power-down time-out abort it, ``dec_ready`` low
                            until the instances are on again, then both words, the abort
                            word, and the instance's next codeword from word 0 on a free port
 ``+test=power_cycle``      power-down that waits for a drain, then one that runs past
-                           ``PWR_DOWN_TIMEOUT``
+                           ``PWR_DOWN_TIMEOUT``, whose sticky bit an AXI reset in ``OFF``
+                           clears
 ``+test=overrun``          a pass beyond the threshold, stray beats in the quiet time and
                            length errors, dropped and counted, with the next owner of the
                            slot id merging correctly

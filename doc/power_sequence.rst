@@ -255,4 +255,5 @@ Checks
   copies.
 - The top's bench covers the acknowledge faults, the abort word and the grant hold
   (``+test=ack_fault`` with ``+then=abort_full_port``, ``+test=axi_reset``, ``+test=core_reset``
-  with ``+then=reset_quiet``, ``+test=power_cycle``).
+  with ``+then=reset_quiet``, ``+test=power_cycle``). In ``+test=ack_fault`` and
+  ``+test=power_cycle`` an AXI reset in ``OFF`` finds each sticky bit set and must clear it.

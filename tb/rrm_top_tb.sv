@@ -1773,6 +1773,16 @@ module rrm_top_tb;
     end
   endtask
 
+  // An AXI reset in OFF, which must clear the sticky bits that it finds set
+  task automatic axi_reset_in_off(input logic [2:0] sticky);
+    expect_sticky(PS_OFF, sticky);
+    axi_step();
+    axi_aresetn = 1'b0;
+    repeat (6) axi_step();
+    axi_aresetn = 1'b1;
+    expect_sticky(PS_OFF, 3'b000);
+  endtask
+
   // Hold both decoder ports after a few words so that a port is in mid-codeword
   task automatic stall_decoder_after(input int words);
     dec_stall_after = words;
@@ -2425,7 +2435,7 @@ module rrm_top_tb;
     end
     check_status(0);
     after_abort_checks(stalled, 0, active);
-    expect_sticky(PS_OFF, 3'b100);
+    axi_reset_in_off(3'b100);
     axi_write(ADDR_LOST_COUNT, 32'h0);
     switch_mode = SW_NORMAL;
     axi_write(ADDR_PWR_CTRL, 32'h0);
@@ -2445,36 +2455,44 @@ module rrm_top_tb;
     wait_released(record);
 
     power_down();
-    axi_write(ADDR_PWR_ACK_TIMEOUT, 32'd40);
-    switch_mode = SW_NEVER;
     request(2);
-    set_grants(PW_UNSURE);
-    pwr_req_expect = 2;
-    axi_write(ADDR_PWR_CTRL, 32'h1);
-    begin
-      int guard;
-      int write_axi;
-      write_axi = last_w_fire_axi;
-      guard = 0;
-      while (!(req_rise_axi >= write_axi && req_fall_axi > req_rise_axi)) begin
-        axi_step();
-        guard++;
-        if (guard > 200) begin
-          fail("request never dropped after the acknowledge time-out");
+
+    // two time-outs: an AXI reset clears the first one's sticky bit, a power-up the second one's
+    /*verilator unroll_disable*/
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      axi_write(ADDR_PWR_ACK_TIMEOUT, 32'd40);
+      switch_mode = SW_NEVER;
+      set_grants(PW_UNSURE);
+      pwr_req_expect = 2;
+      axi_write(ADDR_PWR_CTRL, 32'h1);
+      begin
+        int guard;
+        int write_axi;
+        write_axi = last_w_fire_axi;
+        guard = 0;
+        while (!(req_rise_axi >= write_axi && req_fall_axi > req_rise_axi)) begin
+          axi_step();
+          guard++;
+          if (guard > 200) begin
+            fail("request never dropped after the acknowledge time-out");
+          end
         end
       end
+      set_grants(PW_OFF);
+      pwr_req_expect = 0;
+      high_axi = req_fall_axi - req_rise_axi;
+      $display("acknowledge time-out: request high for %0d axi_aclk cycles", high_axi);
+      if (high_axi < 39 || high_axi > 46) begin
+        fail($sformatf("request high for %0d axi_aclk cycles with PWR_ACK_TIMEOUT 40", high_axi));
+      end
+      expect_sticky(PS_OFF, 3'b001);
+      cycles(40);
+      expect_sticky(PS_OFF, 3'b001);
+      check_status(0);
+      if (attempt == 0) begin
+        axi_reset_in_off(3'b001);
+      end
     end
-    set_grants(PW_OFF);
-    pwr_req_expect = 0;
-    high_axi = req_fall_axi - req_rise_axi;
-    $display("acknowledge time-out: request high for %0d axi_aclk cycles", high_axi);
-    if (high_axi < 39 || high_axi > 46) begin
-      fail($sformatf("request high for %0d axi_aclk cycles with PWR_ACK_TIMEOUT 40", high_axi));
-    end
-    expect_sticky(PS_OFF, 3'b001);
-    cycles(40);
-    expect_sticky(PS_OFF, 3'b001);
-    check_status(0);
     switch_mode = SW_NORMAL;
     power_up();
     take_grant(id);
@@ -2995,6 +3013,8 @@ module rrm_top_tb;
       fail("power-down time-out did not abort both codewords");
     end
     check_counters("power-down time-out");
+
+    axi_reset_in_off(3'b010);
 
     power_up();
     request_slot(2, id);

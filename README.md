@@ -152,6 +152,11 @@ a counterexample, `in_ready` differing in cycle 10 after the seventh accepted be
 module's default depth of 8 the mutant would change `in_ready`. Every other mutant of both levels
 is caught.
 
+A lost reset of any of the three sticky bits of `PWR_STATUS` is not in the draw. The top's bench
+applies an AXI reset in `OFF` with each bit set and reads the bits back as 0 (`+test=ack_fault`
+for the acknowledge loss and time-out, `+test=power_cycle` for the power-down time-out). With the
+reset removed from any one bit, that run fails.
+
 ## RTL freeze
 
 The RTL of both levels is frozen at commit 959c6c6. The last changes before it each came from a
