@@ -147,8 +147,9 @@ top-route: $(TOP_BUILD)/6_1_route.odb
 $(TOP_BUILD)/6_1_route.odb: $(TOP_BUILD)/6_groute.odb $(TOP_STAMPS)/route
 	$(TOP_ROUTE_OPENROAD) flow/scripts/top_route.tcl > $(TOP_LOGS)/6_1_route.log 2>&1 || { tail -30 $(TOP_LOGS)/6_1_route.log; exit 1; }
 
-# The closure stage repairs the routed database on its own extraction and routes the nets that
-# the repair changed, on the route's thread count.
+# The closure stage repairs the routed database on its own extraction (slew, setup by threshold
+# swaps and larger drives, hold), routes the nets that the repair changed, on the route's thread
+# count, and swaps thresholds once more on the extraction of that route.
 top-closure: $(TOP_BUILD)/6_2_closure.odb
 $(TOP_BUILD)/6_2_closure.odb: $(TOP_BUILD)/6_1_route.odb $(TOP_STAMPS)/closure
 	$(TOP_ROUTE_OPENROAD) flow/scripts/top_closure.tcl > $(TOP_LOGS)/6_2_closure.log 2>&1 || { tail -30 $(TOP_LOGS)/6_2_closure.log; exit 1; }

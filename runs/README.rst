@@ -183,6 +183,8 @@ Records:
 - ``top_pass18.rst``: the eighteenth pass, on the seventeenth's placement with the register
   trunk, through its global route, detailed route and closure stage to its two sign-off runs,
   with the trials not kept.
+- ``top_pass19.rst``: setup swaps on the extraction in the closure stage, their checks on the
+  partition, and the nineteenth pass, rebuilt from an empty build folder.
 - ``release_1_0.rst``: release 1.0, its verdicts, figures and what was not done.
 - ``top_abort_quiet.rst``: the top's abort word behind a full decoder port and the quiet time
   after ``rst_n``, with the bench runs before and after the repair.

@@ -32,29 +32,28 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 estimate_parasitics -placement
-read_spef -corner ss $build/6_2_closure_input.spef
-read_spef -corner ff $build/6_2_closure_input.spef
-
-# CONSTRAINTS
-# Read after the parasitics, so that the port budgets count from the register nearest the mean
-# clock arrival that the extraction gives (top_groute.tcl).
-read_top_sdc
-set_propagated_clock [all_clocks]
+read_extraction $build/6_2_closure_input.spef
 report_corner_slacks "closure, extracted route"
 report_tns
 report_top_timing 6_2_closure_before
 
 # REPAIR
-# Slew is repaired, then hold with 10 ps to spare: with the SDC read after the extraction, the flow
-# read the thirteenth pass's route within 2 ps of sign-off (runs/top_pass15.rst). Setup is not
-# repaired here: on the extracted route after slew repair (-93.8 ps and 675 failing endpoints at
-# SS), repair_timing read -164.3 ps and 1,525 failing endpoints after 1,800 iterations, and the
-# run was stopped; with buffer removal, its first move had stopped the stage on GRT-0703 (no
-# segment connects to a pin position) in the incremental router.
+# Slew is repaired, then setup by threshold swaps and larger drives on the cells of the failing
+# paths, each move timed on the extraction (eco_setup_swaps, top_eco_procs.tcl), then hold with
+# 10 ps to spare: with the SDC read after the extraction, the flow read the thirteenth pass's route
+# within 2 ps of sign-off (runs/top_pass15.rst). The eighteenth pass's route, extracted, read the
+# collection buffers' pop at -136.2 ps where its global route had read -16.3 ps, and slew repair
+# took it to -93.8 ps; repair_timing on the extraction then read -164.3 ps after 1,800
+# iterations, estimating again from the placement each net that a move touched, and with buffer
+# removal its first move stopped the stage on GRT-0703 (no segment connects to a pin position) in
+# the incremental router. The swaps keep each touched net's extracted parasitics instead.
 protect_clock_network
 set kept [keep_edge_border_nets 1]
 buffer_scan_enable {repair_design -slew_margin 10}
 report_corner_slacks "closure, slew repaired"
+report_tns
+eco_setup_swaps 1 5.0 10.0 3 3000
+report_corner_slacks "closure, setup swaps"
 report_tns
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 2 -skip_pin_swap -skip_gate_cloning
 keep_edge_border_nets 0 $kept
@@ -90,6 +89,21 @@ if {![design_is_routed]} {
   error "closure: unrouted nets are left"
 }
 fill_top
+
+# THRESHOLD SWAPS ON THE NEW ROUTE
+# The detailed route routes every net again from its guide, and the eighteenth pass's gave back
+# 20.7 ps of what slew repair had gained (-93.8 to -114.5 ps at SS). The new route is extracted
+# and the cells of the paths that still miss setup go to faster threshold voltages, which keep
+# their layout and pins, so no wire changes. The final stage extracts the same wires again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_2_closure_route.spef
+read_extraction $build/6_2_closure_route.spef
+report_corner_slacks "closure, new route extracted"
+report_tns
+eco_setup_swaps 0 5.0 10.0 3 2000
+report_corner_slacks "closure, threshold swaps"
+report_tns
+report_top_timing 6_2_closure
 
 report_design_area
 write_db $build/6_2_closure.odb

@@ -1,0 +1,90 @@
+The nineteenth pass of the top
+==============================
+
+The eighteenth pass's sign-off run (top-signoff-18b) read setup at SS at -114.5 ps, worse than
+the -100.5 ps (func) and -102.9 ps (func_off) of top-signoff-13, the last whole run on the RTL
+before the three repairs of the release path and the allocator, and flat setup at -114.5 ps
+against -68.9 ps. The worst path, from instance 5's collection buffer through the release
+arbiter into port 0's head register, read -16.3 ps at the eighteenth pass's global route and
+-136.2 ps on the extraction of its detailed route (``top_pass18.rst``), so the loss lies between
+the estimate and the wires.
+
+Cause
+-----
+
+The failing classes of the eighteenth pass, at global route (top-groute-18b) and on the extraction
+of its detailed route (top-route-18):
+
+=============================================================== ========== ==========
+Start to end                                                    Global     Extracted
+                                                                route
+=============================================================== ========== ==========
+collection buffer ``valid_0`` to its own ``data_0``              -21.6 ps   -93.8 ps
+collection buffer ``valid_0`` to the port heads ``head_q``       -16.3 ps   -136.2 ps
+collection buffer ``valid_0`` to the port tails ``tail_q``       met        -105.6 ps
+channel read pointers to the crossbar grant data                 -0.7 ps    -68.6 ps
+``ch_slot`` and ``ch_data`` into the channel entries             -7.4 ps    -43.0 ps
+``dec_ready`` to the port heads ``head_q``                       -44.2 ps   -22.9 ps
+=============================================================== ========== ==========
+
+Five of the six classes read 36 to 120 ps worse on the extraction than on the global route's
+estimate; only the decoder ready inputs, whose wires cross the instance rows on M7, read better.
+Every setup repair of the flow runs on estimates (placement, then global route), and none on the
+extraction: in the closure stage of the eighteenth pass, repair_timing on the extracted route
+went from -93.8 ps and 675 failing endpoints to -164.3 ps and 1,525 in 1,800 iterations. That
+stage sets placement estimates as its parasitics source before it reads the extraction, so that
+repair can estimate the nets it changes, and repair_timing estimates every net that a move
+touches from the placement again, with the placement's wire model (``set_wire_rc -signal``, about
+M3) in place of the extracted wires. That is the likely reason that it lost ground; the run was
+not traced move by move. So the classes that the estimates read short are repaired nowhere, and
+the closure stage gave back 20.7 ps of its slew repair's gain in the detailed route that follows
+it (-93.8 to -114.5 ps).
+
+Mend: setup swaps on the extraction
+-----------------------------------
+
+The closure stage (``flow/scripts/top_closure.tcl``) now repairs setup on the extraction with
+moves whose timing it can read exactly: a cell replaced in the timer (``replace_cell``) keeps the
+extracted parasitics of its nets. ``eco_setup_swaps`` (``flow/scripts/top_eco_procs.tcl``) walks
+the paths under 5 ps of setup slack, worst first, and for each cell on them tries the same drive
+at each faster threshold voltage and, where the stage routes again, the next two larger drives.
+A move stays only if the worst setup slack through the cell's outputs and through the drivers of
+its inputs improves by 0.5 ps or more, the hold slack through its outputs stays at 10 ps or more
+(or no lower, if it was under that), and no input of the cell goes over the libraries' 320 ps
+slew limit. Registers, clock gates, the clock network, the instances and, when sizing, any cell
+on a net kept from repair (the edge inputs' border nets) are left alone. The stage runs it twice:
+
+- after slew repair and before hold repair, with sizing, at most 3,000 trials in three passes;
+  the detailed route after it routes the changed cells' nets again from the incremental global
+  route, as before;
+- after that detailed route and its fill, on a new extraction of it, with threshold swaps only,
+  at most 2,000 trials: a threshold swap keeps the cell's layout and pins, so no wire changes and
+  the final stage's extraction reads the same wires.
+
+Checks of the mechanism, on the partition's databases of this pass's rebuild (below), at 2
+threads:
+
+- The placed database with a SPEF of its own placement estimate, every capacitance tripled, so
+  that a net estimated again would read differently: SS setup -534.0 ps and -309.7 ns. Three
+  threshold swaps and one new drive (``NAND2x1_ASAP7_75t_R`` to ``NAND2x2_ASAP7_75t_SL``) on
+  the worst path read the same slack at each of its six cells before and after the SPEF was read
+  again. ``eco_setup_swaps`` with sizing, 1,500 trials in 147 s: 274 cells changed, 152 of them to
+  a new drive, -348.1 ps and -252.0 ns; read again, -348.1 ps and -252.0 ns.
+- The routed database (``5_3_route.odb``) with its extraction: SS setup +8.7 ps. Threshold swaps
+  with a target of 60 ps (171 endpoints under it): 40 cells in 75 trials, 42 s, +60.3 ps at SS
+  and FF hold +0.5 ps (+0.3 ps before). The swapped database, extracted again in a session of its
+  own, read the same: +60.3 ps at SS, +346.2 ps setup and +0.5 ps hold at FF.
+- The timer's running worst slack does not follow a threshold swap: after 300 trials on the first
+  database, ``sta::worst_slack_scene`` read -703.1 ps at SS where a full update read -377.3 ps,
+  and the 400 worst endpoints' slacks were the same before and after that update. The procedure
+  reads only endpoint and pin slacks, and starts each pass and ends with a full update.
+
+Not checked: the procedure has not run on the top. On the eighteenth pass's route it would have
+met the classes above with the cells as they were; how much of the miss the swaps and drives
+recover on the top is not known until the closure stage has run on this pass's route.
+
+Partition rebuild
+-----------------
+
+The build folder was empty at the start of this pass, so the partition was built again from its
+committed inputs (``make merger-gds merger-final-views``, flow of a25eeb3) on this host.

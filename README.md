@@ -123,13 +123,17 @@ Closed:
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- Setup at SS in top-signoff-18b: -114.5 ps at 559 endpoints. Most of it is the collection
-  buffers' pop: from each buffer's `valid_0` through the release arbiter to every buffer's data
-  and the port registers (326 of the flow's 546 failing endpoints, -114.5 ps), then the channel
-  read pointers into the crossbar grants (-61.4 ps), the edge inputs into the channel entries
-  (-41.7 ps) and the decoder ready inputs into the port heads (-25.5 ps). Global-route parasitics
-  read the pop class within 22 ps, so the flow's repair never saw it; the closure stage's setup
-  repair on the extraction did not converge (`runs/top_pass18.rst`).
+- Setup at SS in top-signoff-18b: -114.5 ps at 559 endpoints, worse than the -100.5 ps of
+  top-signoff-13 before the repairs. Most of it is the collection buffers' pop: from each
+  buffer's `valid_0` through the release arbiter to every buffer's data and the port registers
+  (326 of the flow's 546 failing endpoints, -114.5 ps), then the channel read pointers into the
+  crossbar grants (-61.4 ps), the edge inputs into the channel entries (-41.7 ps) and the decoder
+  ready inputs into the port heads (-25.5 ps). Global-route parasitics read the pop class within
+  22 ps, so the flow's repair never saw it; the closure stage's setup repair on the extraction
+  did not converge (`runs/top_pass18.rst`). The closure stage now repairs setup on the route's
+  own extraction by threshold swaps and larger drives, each timed on the extracted parasitics
+  (`runs/top_pass19.rst`). It has not yet run on the top, whose build folder was empty at the
+  start of the nineteenth pass, so the figures here are still those of top-signoff-18b.
 - 365 pins over the slew limit at SS (201 at TT, 178 at FF): the first cell of each edge input's
   chain in the spine, behind the wire across the instance row that the port itself drives
   (`wire9940/A`, 689.2 ps). A driver at the pin in the border would take the wire, and the
@@ -226,8 +230,11 @@ equivalence` (8 passed) and the four-state simulation (20 passed) pass on it.
 
 The test command is `make ci`. `.ci/run` checks the tools and calls it.
 
-The top's final stage takes the database of its closure stage, which repairs slew and hold on
-the route's own extraction (`flow/scripts/top_closure.tcl`). The earlier ECO on the extracted
+The top's final stage takes the database of its closure stage (`flow/scripts/top_closure.tcl`),
+which repairs the route on its own extraction: slew by buffering, setup by threshold swaps and
+larger drives on the failing paths' cells, each move timed on the extracted parasitics, and hold
+by buffers; it routes the changed nets, extracts the new route and swaps thresholds on it once
+more, which changes no wire. The earlier ECO on the extracted
 route (`flow/scripts/top_extract.tcl`, `top_eco.tcl` and `spef_drop_nets.py`) is outside the
 build and CI, since none of its runs could be kept (Status); the scripts run at commit 21f555c,
 as `make top-eco` there, where CI also tests `spef_drop_nets.py` on
