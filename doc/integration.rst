@@ -15,7 +15,9 @@ The release database is the route-only final of the thirteenth pass (``top-route
 The top with the RTL repairs since that release has its own layout and whole sign-off run, the
 closure stage's final of the eighteenth pass (``top-signoff-18b``, SIGNOFF FAIL: setup -114.5 ps
 at SS and 365 slew pins, hold and outputs met), which is not a release; the README's status and
-the pending list give its figures. The tables below are those of the release.
+the pending list give its figures. The partition, built again from the same inputs for the
+nineteenth pass, misses setup by 19.0 ps at 3 endpoints at SS (``merger-signoff-18``, SIGNOFF
+FAIL). The tables below are those of the release.
 
 Outline and pins
 ----------------

@@ -128,6 +128,7 @@ top-route-18      rrm_top    b098d18    route      -136.2     -14.61 -13.0 FF 0 
 top-signoff-18    rrm_top    b098d18    sign-off   -136.2     -14.61 -12.7 FF 0     0       route alone; output -44.7 ps; FAIL
 top-closure-18    rrm_top    b098d18    route      -114.5     -15.40 +2.5 FF  0     0       52,634; 106 slew, 56 hold buffers
 top-signoff-18b   rrm_top    b098d18    sign-off   -114.5     -15.63 +2.5 FF  0     0       52,634; closure final; FAIL
+merger-signoff-18 rrm_merger a25eeb3    sign-off   -19.0      -0.04  +12.9 FF 0     0       rebuilt from an empty folder; FAIL
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build

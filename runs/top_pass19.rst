@@ -88,3 +88,31 @@ Partition rebuild
 
 The build folder was empty at the start of this pass, so the partition was built again from its
 committed inputs (``make merger-gds merger-final-views``, flow of a25eeb3) on this host.
+
+=============================== ======================= =======================
+Stage                           merger-signoff-17       this rebuild
+=============================== ======================= =======================
+Placement, cells and setup      19,252, +128.6 ps       19,252, +128.6 ps
+ECO's route, extracted (hold    setup not read, FF hold SS setup -16.1 ps, FF
+stage's first line)             -2.3 ps                 hold +13.0 ps
+Hold stage's repair             6 hold buffers          none (no violation)
+Final stage                     SS +19.2 ps, FF hold    SS -19.0 ps, FF hold
+                                +9.0 ps                 +12.9 ps
+=============================== ======================= =======================
+
+The placement repeated merger-place-6 (same cell count and slack); the later stages did not.
+The whole sign-off run of the rebuilt partition (``signoff run signoff/rrm_merger.toml -j 6``,
+without ``--record``, merger-signoff-18, 15 minutes)::
+
+   FAIL  slack        35 of 36 items passed, 151 s
+           fail setup/func/SS: -0.019038 ns (at least 0), u_bank_sched.add_sel[0]$_DFFE_PP_/QN to u_rmw_pipe.g_pair[3].post_value[56]$_DFFE_PP_/D; 3 of 7055 endpoints miss, by 0.03736 ns in all
+   FAIL  record       23 of 25 items passed, 0 s
+           fail setup_slack_ns: -0.019038, recorded as 0.01918 (within 0.02)
+           fail wire_length_um: 1.9601e+05, recorded as 1.8926e+05 (within 3.79e+03)
+   SIGNOFF FAIL rrm_merger (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, DRC, LVS, gatesim and the IR drop among them; hold is +12.9 ps at FF.
+The worst path runs from the bank scheduler's ``add_sel[0]`` through a buffer tree and the rmw
+pipeline's add to ``post_value[56]`` of pair 3, through RVT cells (``OA22x2``, ``NOR2x1``,
+``INVx1``, ``AND2x2``, ``OA21x2``) and a hold buffer (``hold4579``, BUFx2 RVT). The partition's
+flow is unchanged, and the top of this pass is built on this partition's final views and GDS.

@@ -21,7 +21,7 @@ from `make function`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 1.0 GHz in func and scan_shift at SS, TT, FF | setup +19.2 ps at SS, hold +9.0 ps at FF; SIGNOFF PASS | merger-signoff-17 |
+| Core clock, partition | 1.0 GHz in func and scan_shift at SS, TT, FF | setup +19.2 ps at SS, hold +9.0 ps at FF; SIGNOFF PASS. Built again from the same inputs: setup -19.0 ps at SS (3 endpoints), hold +12.9 ps at FF; SIGNOFF FAIL | merger-signoff-17, merger-signoff-18 |
 | Core clock, top | 1.0 GHz in func, func_off, scan_shift at SS, TT, FF | setup -114.5 ps at SS in func (559 endpoints, -15.63 ns) and func_off (529); TT and FF met; hold met at SS, TT and FF; outputs met; SIGNOFF FAIL | top-signoff-18b |
 | Flat timing across the hierarchy | met at SS and FF in every mode | func: setup -114.5 ps at SS (566 endpoints), hold -2.1 ps at FF (4 endpoints, instance 5 into the top); func_off: setup -114.5 ps at SS, FF met; scan_shift: hold -2.1 ps at FF; 0 unconstrained | own checks on top-closure-18 |
 | Throughput | 1,000 beats per kilocycle per instance | 1,000 (partition workload), 1,000 (top workload, 8 instances) | bench, 959c6c6 |
@@ -87,8 +87,13 @@ extraction and routes only the changed nets globally: 106 slew buffers took the 
 guide, gave back 20.7 ps (-114.5 ps, -15.40 ns, hold +2.5 ps at FF). Setup repair in that stage
 did not converge (-164.3 ps after 1,800 iterations) and is left out.
 
-The partition is signed off on this host: SIGNOFF PASS in merger-signoff-17 (a25eeb3), setup
-+19.2 ps at SS and hold +9.0 ps at FF (`runs/merger_rebuild.rst`). Rebuilt from its committed
+The partition was signed off in merger-signoff-17 (a25eeb3): SIGNOFF PASS, setup +19.2 ps at
+SS and hold +9.0 ps at FF (`runs/merger_rebuild.rst`). Built again from the same committed
+inputs at the start of the nineteenth pass, from an empty build folder, it did not repeat that
+run: merger-signoff-18 (`runs/top_pass19.rst`) is SIGNOFF FAIL on setup alone, -19.0 ps at 3 of
+7,055 endpoints at SS in func (the bank scheduler's `add_sel` into the rmw pipeline's
+`post_value`), with hold +12.9 ps at FF, and on the record check, whose figures are
+merger-signoff-17's. Rebuilt from its committed
 inputs, it did not repeat merger-signoff-10, which passed on the earlier host. Its ECO now gives
 each band buffer's input leg a driver of its own, which cleared the 5 slew pins of the first
 rebuild, and repairs hold with 25 ps to spare, since flat timing reads hold inside an instance 4
@@ -119,7 +124,8 @@ Closed:
   freeze, below),
   the reference model and self-checking benches; the lock,
   design, bench, coverage and mutant checks pass in CI at both levels.
-- The partition's layout, signed off on this host (merger-signoff-17).
+- The partition's layout, signed off in merger-signoff-17; built again from the same inputs,
+  it misses setup (Open).
 
 Open, with figures in `signoff/pending` and `runs/`:
 
@@ -134,6 +140,12 @@ Open, with figures in `signoff/pending` and `runs/`:
   own extraction by threshold swaps and larger drives, each timed on the extracted parasitics
   (`runs/top_pass19.rst`). It has not yet run on the top, whose build folder was empty at the
   start of the nineteenth pass, so the figures here are still those of top-signoff-18b.
+- The partition, built again from its committed inputs at the start of the nineteenth pass,
+  misses setup by 19.0 ps at 3 endpoints at SS (merger-signoff-18), where merger-signoff-17 met
+  it by 19.2 ps with the same flow. Its worst path runs through RVT cells (OA22x2, NOR2x1,
+  AND2x2, OA21x2 and a hold buffer); threshold swaps on its route before the ECO, a check of
+  the closure stage's procedure, took that route from +8.7 to +60.3 ps. The partition's flow is
+  unchanged.
 - 365 pins over the slew limit at SS (201 at TT, 178 at FF): the first cell of each edge input's
   chain in the spine, behind the wire across the instance row that the port itself drives
   (`wire9940/A`, 689.2 ps). A driver at the pin in the border would take the wire, and the
