@@ -129,6 +129,9 @@ top-signoff-18    rrm_top    b098d18    sign-off   -136.2     -14.61 -12.7 FF 0 
 top-closure-18    rrm_top    b098d18    route      -114.5     -15.40 +2.5 FF  0     0       52,634; 106 slew, 56 hold buffers
 top-signoff-18b   rrm_top    b098d18    sign-off   -114.5     -15.63 +2.5 FF  0     0       52,634; closure final; FAIL
 merger-signoff-18 rrm_merger a25eeb3    sign-off   -19.0      -0.04  +12.9 FF 0     0       rebuilt from an empty folder; FAIL
+top-synth-19      rrm_top    b098d18    synthesis                                           33,695 + 8 partitions; rebuilt
+top-place-19      rrm_top    b098d18    placement  -131.0     -79.84 +35.2                  43,885; merger-signoff-18 views
+top-cts-19        rrm_top    b098d18    clock tree -105.6     -69.57 +10.6 FF               3,169 hold buffers; read back
 ================= ========== ========== ========== ========== ====== ======== ===== ======= =====================
 
 Runs of ``BUF_DEPTH`` other than the RTL's default were made with ``chparam`` in separate build

@@ -116,3 +116,31 @@ The worst path runs from the bank scheduler's ``add_sel[0]`` through a buffer tr
 pipeline's add to ``post_value[56]`` of pair 3, through RVT cells (``OA22x2``, ``NOR2x1``,
 ``INVx1``, ``AND2x2``, ``OA21x2``) and a hold buffer (``hold4579``, BUFx2 RVT). The partition's
 flow is unchanged, and the top of this pass is built on this partition's final views and GDS.
+
+Top rebuild
+-----------
+
+The top's stages then ran in the same build folder, at the flow's thread counts, on the flow of
+this pass (its stages up to the detailed route are those of the eighteenth pass):
+
+=========================== ======================== ========================
+Stage                       eighteenth pass          nineteenth pass
+=========================== ======================== ========================
+Synthesis                   33,695 cells             33,695 cells
+                            (top-synth-17)           (top-synth-19)
+Placement                   44,179 cells, -131.8 ps, 43,885 cells, -131.0 ps,
+                            -60.65 ns, hold +50.0 ps -79.84 ns, hold +35.2 ps
+                            (top-place-17)           (top-place-19)
+Clock tree, read back       -125.1 ps, -51.7 ns,     -105.6 ps, -69.57 ns,
+(SS setup, TNS, failing     1,281, +9.9 ps           1,640, +10.6 ps
+endpoints; FF hold)         (top-cts-18)             (top-cts-19)
+Clock tree's hold buffers   3,396                    3,169
+=========================== ======================== ========================
+
+The placement differs from top-place-17 with the same RTL and scripts; its inputs differ in the
+partition's views, which come from the rebuilt partition.
+
+Each clock tree was read back in a session of its own with the SDC read after the placement
+parasitics. The global route stage's first part (top-grepair-19), which took 2 hours 12 minutes
+on the eighteenth pass, was still running when this record was committed. The global route,
+detailed route, closure stage, final stage and sign-off run of this pass are still to come.

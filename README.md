@@ -28,7 +28,7 @@ from `make function`.
 | Latency, last beat to decoder | at most 12 cycles | 10 (worst of N = 1, 2, 3, 4, 5, 512) | bench `+test=latency`, 959c6c6 |
 | Instance utilization | 54% | 53.7% placed, 57% after the clock tree, routing, ECO and hold stage (the ECO's hold buffers for 25 ps of margin) | merger-place-5, merger-signoff-17 |
 | Outline | top at most 195,000 um2, partition at most 15,900 um2, 2:1, channels at most 12 um | 622.352 x 311.560 um = 193,900 um2 (1.998), channels 11.964 um; partition 141.588 x 111.780 um = 15,826.7 um2 | top-place-5, merger-signoff-10 |
-| Cells | about 169,000 placed (8 x 19,000 + 17,000) | 8 x 19,252 + 44,179 = 198,195 placed on this host (196,996 on the earlier one); the top's size is 33,695 cells at synthesis and 44,179 placed (`doc/plan.rst` derives 33,914 and 43,180), and its final netlist has 52,634 | merger-place-6, top-place-17, top-closure-18 |
+| Cells | about 169,000 placed (8 x 19,000 + 17,000) | 8 x 19,252 + 44,179 = 198,195 placed in top-place-17 (196,996 on an earlier host), and 8 x 19,252 + 43,885 = 197,901 in the rebuild top-place-19; the top's size is 33,695 cells at synthesis and 44,179 placed (`doc/plan.rst` derives 33,914 and 43,180), and its final netlist has 52,634 | merger-place-6, top-place-17, top-place-19, top-closure-18 |
 | SLVT | at most 25% of cells | partition 4.4%, top 12.1%, total 6.0% (final netlists) | own checks on merger-signoff-17, top-closure-18 |
 | Idle standard-cell power | at most 15% of full load | total 5.54% (7.53 of 135.74 mW); partition 6.14%; top alone 28.61% (7.29 of 25.47 mW) | own checks on merger-signoff-17, top-closure-18 |
 | Partition power, peak workload | (input to the top's IR) | 47.3 mW (47.5 mW in merger-signoff-10); top-signoff-18b counts each instance at 47.33 mW | merger-signoff-17 |
@@ -138,8 +138,9 @@ Open, with figures in `signoff/pending` and `runs/`:
   22 ps, so the flow's repair never saw it; the closure stage's setup repair on the extraction
   did not converge (`runs/top_pass18.rst`). The closure stage now repairs setup on the route's
   own extraction by threshold swaps and larger drives, each timed on the extracted parasitics
-  (`runs/top_pass19.rst`). It has not yet run on the top, whose build folder was empty at the
-  start of the nineteenth pass, so the figures here are still those of top-signoff-18b.
+  (`runs/top_pass19.rst`). It has not yet run on the top: the build folder was empty at the
+  start of the nineteenth pass, which has been built again to its clock tree (top-cts-19), so
+  the figures here are still those of top-signoff-18b.
 - The partition, built again from its committed inputs at the start of the nineteenth pass,
   misses setup by 19.0 ps at 3 endpoints at SS (merger-signoff-18), where merger-signoff-17 met
   it by 19.2 ps with the same flow. Its worst path runs through RVT cells (OA22x2, NOR2x1,
