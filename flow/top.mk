@@ -83,7 +83,7 @@ $(TOP_STAMPS)/closure: top-force
 	$(call top_stamp,flow/scripts/top_closure.tcl flow/scripts/top_eco_procs.tcl $(TOP_CORNERS) $(TOP_SDC))
 
 $(TOP_STAMPS)/final: top-force
-	$(call top_stamp,flow/scripts/top_final.tcl flow/scripts/top_clock_report.tcl $(TOP_CORNERS) $(TOP_SDC))
+	$(call top_stamp,flow/scripts/top_final.tcl flow/scripts/top_eco_procs.tcl flow/scripts/top_clock_report.tcl $(TOP_CORNERS) $(TOP_SDC))
 
 $(TOP_STAMPS)/gds: top-force
 	$(call top_stamp,$(TOP_LAYOUT) $(TOP_MERGER_GDS))
@@ -149,7 +149,8 @@ $(TOP_BUILD)/6_1_route.odb: $(TOP_BUILD)/6_groute.odb $(TOP_STAMPS)/route
 
 # The closure stage repairs the routed database on its own extraction (slew, setup by threshold
 # swaps and larger drives, hold), routes the nets that the repair changed, on the route's thread
-# count, and swaps thresholds once more on the extraction of that route.
+# count, writes its database, and swaps thresholds once more on the extraction of that route; the
+# final stage makes those swaps, listed in 6_2_closure_swaps.txt.
 top-closure: $(TOP_BUILD)/6_2_closure.odb
 $(TOP_BUILD)/6_2_closure.odb: $(TOP_BUILD)/6_1_route.odb $(TOP_STAMPS)/closure
 	$(TOP_ROUTE_OPENROAD) flow/scripts/top_closure.tcl > $(TOP_LOGS)/6_2_closure.log 2>&1 || { tail -30 $(TOP_LOGS)/6_2_closure.log; exit 1; }

@@ -59,7 +59,11 @@ on a net kept from repair (the edge inputs' border nets) are left alone. The sta
   route, as before;
 - after that detailed route and its fill, on a new extraction of it, with threshold swaps only,
   at most 2,000 trials: a threshold swap keeps the cell's layout and pins, so no wire changes and
-  the final stage's extraction reads the same wires.
+  the final stage's extraction reads the same wires. Extraction drops the router's patches from
+  the database that it reads (``merger_closure.rst``), so the stage writes its database before
+  it, lists the swaps in ``6_2_closure_swaps.txt``, and the final stage makes them
+  (``apply_swaps``), which stops on a line whose cell or master the database does not hold, or
+  whose master is not the same cell at another threshold.
 
 Checks of the mechanism, on the partition's databases of this pass's rebuild (below), at 2
 threads:
@@ -73,7 +77,10 @@ threads:
 - The routed database (``5_3_route.odb``) with its extraction: SS setup +8.7 ps. Threshold swaps
   with a target of 60 ps (171 endpoints under it): 40 cells in 75 trials, 42 s, +60.3 ps at SS
   and FF hold +0.5 ps (+0.3 ps before). The swapped database, extracted again in a session of its
-  own, read the same: +60.3 ps at SS, +346.2 ps setup and +0.5 ps hold at FF.
+  own, read the same: +60.3 ps at SS, +346.2 ps setup and +0.5 ps hold at FF. So did the
+  unswapped routed database after ``apply_swaps`` of the list that ``write_swaps`` wrote (40
+  lines), extracted in a session of its own. ``apply_swaps`` stopped on a list naming a cell that
+  the database does not hold, and on one giving an ``OA22x2`` cell a ``NAND2x2`` master.
 - The timer's running worst slack does not follow a threshold swap: after 300 trials on the first
   database, ``sta::worst_slack_scene`` read -703.1 ps at SS where a full update read -377.3 ps,
   and the 400 worst endpoints' slacks were the same before and after that update. The procedure

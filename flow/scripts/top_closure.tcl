@@ -89,21 +89,23 @@ if {![design_is_routed]} {
   error "closure: unrouted nets are left"
 }
 fill_top
+report_design_area
+# The routed database is written ahead of the extraction, which drops the router's patches; its
+# name is taken only once the swaps below are written.
+write_db $build/6_2_closure.odb.new
 
 # THRESHOLD SWAPS ON THE NEW ROUTE
 # The detailed route routes every net again from its guide, and the eighteenth pass's gave back
 # 20.7 ps of what slew repair had gained (-93.8 to -114.5 ps at SS). The new route is extracted
 # and the cells of the paths that still miss setup go to faster threshold voltages, which keep
-# their layout and pins, so no wire changes. The final stage extracts the same wires again.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_2_closure_route.spef
-read_extraction $build/6_2_closure_route.spef
+# their layout and pins, so no wire changes. The swaps are written beside the database, and the
+# final stage makes them before it writes its own database and extracts the same wires again.
+extract_route $build/6_2_closure_route.spef
 report_corner_slacks "closure, new route extracted"
 report_tns
-eco_setup_swaps 0 5.0 10.0 3 2000
+set swaps [eco_setup_swaps 0 5.0 10.0 3 2000]
 report_corner_slacks "closure, threshold swaps"
 report_tns
 report_top_timing 6_2_closure
-
-report_design_area
-write_db $build/6_2_closure.odb
+write_swaps $build/6_2_closure_swaps.txt $swaps
+file rename -force $build/6_2_closure.odb.new $build/6_2_closure.odb

@@ -3,12 +3,18 @@
 
 # An extraction for both corners, then the constraints: read after the parasitics, so that the
 # port budgets count from the register nearest the mean clock arrival that the extraction gives
-# (top_groute.tcl).
+# (top_groute.tcl). extract_route extracts the routed database first and writes the SPEF; the
+# caller defines the process corner once.
 proc read_extraction {spef} {
   read_spef -corner ss $spef
   read_spef -corner ff $spef
   read_top_sdc
   set_propagated_clock [all_clocks]
+}
+proc extract_route {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_extraction $spef
 }
 
 # Each net's pins, their places and their cells' footprints, to find the wires that repair
@@ -130,7 +136,7 @@ proc eco_detailed_route {stage} {
 # goes over the libraries' slew limit (default_max_transition, 320 ps). Cells in the clock
 # network or kept from repair, registers, clock gates and the instances are left as they are.
 # A threshold swap keeps the cell's layout and pins, so its wires stay valid; a new drive needs
-# new wires to the cell. Returns the number of cells changed.
+# new wires to the cell. Returns a dictionary of the cells changed, each with its old master.
 proc eco_cell_parts {master} {
   if {![regexp {^([A-Z][A-Za-z0-9]*?)x(\d+(?:p\d+)?)(f?)_ASAP7_75t_(L|R|SL)$} $master -> function drive fast vt]} {
     return {}
@@ -296,5 +302,45 @@ proc eco_setup_swaps {sizing target hold_floor max_passes max_trials} {
   }
   sta::delays_invalid
   puts "setup swaps: [dict size $changed] cells changed, $resized of them to a new drive, $trials trials"
-  return [dict size $changed]
+  return $changed
+}
+
+# Threshold swaps made after a stage wrote its database, for the next stage to apply: one line
+# a cell, its name and its new master. Applying them checks that each keeps the cell's function
+# and drive, so that no wire has to change.
+proc write_swaps {file changed} {
+  set block [ord::get_db_block]
+  set out [open $file.new w]
+  dict for {name master} $changed {
+    set now [[[$block findInst $name] getMaster] getName]
+    if {[lrange [eco_cell_parts $now] 0 2] ne [lrange [eco_cell_parts $master] 0 2]} {
+      error "swaps: $name went from $master to $now, a new drive"
+    }
+    puts $out [list $name $now]
+  }
+  close $out
+  file rename -force $file.new $file
+}
+proc apply_swaps {file} {
+  set block [ord::get_db_block]
+  set in [open $file]
+  set count 0
+  foreach line [split [read $in] "\n"] {
+    if {[string trim $line] eq ""} continue
+    lassign $line name master
+    set inst [$block findInst $name]
+    set new [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $new eq "NULL"} {
+      error "swaps: $file names $name or $master, which the database does not hold"
+    }
+    set old [[$inst getMaster] getName]
+    if {[lrange [eco_cell_parts $old] 0 2] ne [lrange [eco_cell_parts $master] 0 2]} {
+      error "swaps: $name is $old, and $master is not the same cell at another threshold"
+    }
+    $inst swapMaster $new
+    incr count
+  }
+  close $in
+  puts "swaps: $count threshold swaps applied from $file"
+  return $count
 }

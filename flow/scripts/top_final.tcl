@@ -1,7 +1,13 @@
 source flow/scripts/top_corners.tcl
+source flow/scripts/top_eco_procs.tcl
 load_top_db $build/6_2_closure.odb
 set ::clock_tree_built 1
 set reports $build/reports
+
+# THRESHOLD SWAPS
+# The closure stage's last swaps, timed on the extraction of its route, which it wrote its
+# database ahead of (top_closure.tcl).
+apply_swaps $build/6_2_closure_swaps.txt
 
 # NAMES
 # Verilog gives nets and instances of one module one name space. The tree's own repeaters and
@@ -23,19 +29,12 @@ write_db $build/6_final.odb.new
 write_def $build/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/6_final.v
 
-# PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef -corner ss $build/6_final.spef
-read_spef -corner ff $build/6_final.spef
-
-# CONSTRAINTS
-# Read once the parasitics are in, so that the port budgets count from the register that is
-# nearest the extracted mean clock arrival, as in the sign-off run. Read before them, the SDC
+# PARASITICS AND CONSTRAINTS
+# The SDC is read once the parasitics are in, so that the port budgets count from the register
+# that is nearest the extracted mean clock arrival, as in the sign-off run. Read before them, it
 # picked a register 19.2 ps early at SS (runs/top_pass15.rst).
-read_top_sdc
-set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_route $build/6_final.spef
 
 # REPORTS
 report_corner_slacks final

@@ -246,8 +246,10 @@ The test command is `make ci`. `.ci/run` checks the tools and calls it.
 The top's final stage takes the database of its closure stage (`flow/scripts/top_closure.tcl`),
 which repairs the route on its own extraction: slew by buffering, setup by threshold swaps and
 larger drives on the failing paths' cells, each move timed on the extracted parasitics, and hold
-by buffers; it routes the changed nets, extracts the new route and swaps thresholds on it once
-more, which changes no wire. The earlier ECO on the extracted
+by buffers; it routes the changed nets, writes its database, extracts the new route and swaps
+thresholds on it once more, which changes no wire. The final stage makes those swaps, listed in
+`6_2_closure_swaps.txt`, since extraction drops the router's patches from the database that it
+reads. The earlier ECO on the extracted
 route (`flow/scripts/top_extract.tcl`, `top_eco.tcl` and `spef_drop_nets.py`) is outside the
 build and CI, since none of its runs could be kept (Status); the scripts run at commit 21f555c,
 as `make top-eco` there, where CI also tests `spef_drop_nets.py` on
