@@ -47,18 +47,18 @@ The closure stage (``flow/scripts/top_closure.tcl``) now repairs setup on the ex
 moves whose timing it can read exactly: a cell replaced in the timer (``replace_cell``) keeps the
 extracted parasitics of its nets. ``eco_setup_swaps`` (``flow/scripts/top_eco_procs.tcl``) walks
 the paths under 5 ps of setup slack, worst first, and for each cell on them tries the same drive
-at each faster threshold voltage and, where the stage routes again, the next two larger drives.
+at SLVT and, where the stage routes again, the next larger drive at SLVT.
 A move stays only if the worst setup slack through the cell's outputs and through the drivers of
 its inputs improves by 0.5 ps or more, the hold slack through its outputs stays at 10 ps or more
 (or no lower, if it was under that), and no input of the cell goes over the libraries' 320 ps
 slew limit. Registers, clock gates, the clock network, the instances and, when sizing, any cell
 on a net kept from repair (the edge inputs' border nets) are left alone. The stage runs it twice:
 
-- after slew repair and before hold repair, with sizing, at most 3,000 trials in three passes;
+- before slew repair and hold repair, with sizing, at most 1,200 trials in three passes;
   the detailed route after it routes the changed cells' nets again from the incremental global
   route, as before;
 - after that detailed route and its fill, on a new extraction of it, with threshold swaps only,
-  at most 2,000 trials: a threshold swap keeps the cell's layout and pins, so no wire changes and
+  at most 800 trials: a threshold swap keeps the cell's layout and pins, so no wire changes and
   the final stage's extraction reads the same wires. Extraction drops the router's patches from
   the database that it reads (``merger_closure.rst``), so the stage writes its database before
   it, lists the swaps in ``6_2_closure_swaps.txt``, and the final stage makes them
@@ -86,7 +86,20 @@ threads:
   and the 400 worst endpoints' slacks were the same before and after that update. The procedure
   reads only endpoint and pin slacks, and starts each pass and ends with a full update.
 
-Not checked: the procedure has not run on the top. On the eighteenth pass's route it would have
+- On the top's clock tree database of this pass (top-cts-19), its placement estimate written as
+  a SPEF and read back as the closure stage reads its extraction: 150 trials with sizing took
+  269 s (1.8 s a trial, most of it the timer's update), changed 54 cells (10 to a new drive) and
+  took SS setup from -105.6 to -97.3 ps and the total from -69.62 to -66.98 ns, with FF hold
+  unchanged at +10.6 ps. The same trials on the estimates themselves, not read from a SPEF, read
+  -86.7 ps and broke FF hold (-0.5 ps, a clamp's path whose buffer read 10.1 ps in place of
+  52.5 ps): a cell replaced in the timer leaves an estimated net without parasitics. On the
+  partition's routed database, swaps on its extraction kept its 98 unannotated drivers at 98,
+  and swaps on placement estimates made them 253. The procedure now stops when the count grows
+  (it did so on the partition's estimates: 250 after, 98 before), each candidate is the fastest
+  threshold voltage only, and the closure stage runs the swaps before slew repair, while every
+  net's parasitics are the extraction's.
+
+Not checked: the procedure has not run on the top's extracted route. On the eighteenth pass's route it would have
 met the classes above with the cells as they were; how much of the miss the swaps and drives
 recover on the top is not known until the closure stage has run on this pass's route.
 

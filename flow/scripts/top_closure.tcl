@@ -38,8 +38,8 @@ report_tns
 report_top_timing 6_2_closure_before
 
 # REPAIR
-# Slew is repaired, then setup by threshold swaps and larger drives on the cells of the failing
-# paths, each move timed on the extraction (eco_setup_swaps, top_eco_procs.tcl), then hold with
+# Setup is repaired by threshold swaps and larger drives on the cells of the failing paths, each
+# move timed on the extraction (eco_setup_swaps, top_eco_procs.tcl), then slew, then hold with
 # 10 ps to spare: with the SDC read after the extraction, the flow read the thirteenth pass's route
 # within 2 ps of sign-off (runs/top_pass15.rst). The eighteenth pass's route, extracted, read the
 # collection buffers' pop at -136.2 ps where its global route had read -16.3 ps, and slew repair
@@ -47,13 +47,16 @@ report_top_timing 6_2_closure_before
 # iterations, estimating again from the placement each net that a move touched, and with buffer
 # removal its first move stopped the stage on GRT-0703 (no segment connects to a pin position) in
 # the incremental router. The swaps keep each touched net's extracted parasitics instead.
+# The swaps come first, while every net's parasitics are the extraction's: a cell replaced on a
+# net that slew repair has buffered, whose parasitics are estimated, would leave the net with
+# none (eco_unannotated).
 protect_clock_network
 set kept [keep_edge_border_nets 1]
+eco_setup_swaps 1 5.0 10.0 3 1200
+report_corner_slacks "closure, setup swaps"
+report_tns
 buffer_scan_enable {repair_design -slew_margin 10}
 report_corner_slacks "closure, slew repaired"
-report_tns
-eco_setup_swaps 1 5.0 10.0 3 3000
-report_corner_slacks "closure, setup swaps"
 report_tns
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 2 -skip_pin_swap -skip_gate_cloning
 keep_edge_border_nets 0 $kept
@@ -103,7 +106,7 @@ write_db $build/6_2_closure.odb.new
 extract_route $build/6_2_closure_route.spef
 report_corner_slacks "closure, new route extracted"
 report_tns
-set swaps [eco_setup_swaps 0 5.0 10.0 3 2000]
+set swaps [eco_setup_swaps 0 5.0 10.0 3 800]
 report_corner_slacks "closure, threshold swaps"
 report_tns
 report_top_timing 6_2_closure

@@ -131,8 +131,8 @@ proc eco_detailed_route {stage} {
 # touches from the placement, the parasitics source that the closure stage sets before it reads
 # the extraction: on the eighteenth pass's extracted route it went from -93.8 ps to -164.3 ps in
 # 1,800 iterations (runs/top_pass18.rst). A move stays only if the worst setup slack through the cell's outputs and
-# through the drivers of its inputs improves by at least 0.5 ps, the hold slack through its
-# outputs stays at or above the floor (or where it was, if under it), and no input of the cell
+# through the drivers of its inputs improves by at least 0.5 ps, the hold slack through both
+# stays at or above the floor (or where it was, if under it), and no input of the cell
 # goes over the libraries' slew limit (default_max_transition, 320 ps). Cells in the clock
 # network or kept from repair, registers, clock gates and the instances are left as they are.
 # A threshold swap keeps the cell's layout and pins, so its wires stay valid; a new drive needs
@@ -165,23 +165,28 @@ proc eco_masters {} {
   return $masters
 }
 
-# Candidates for a cell, in a fixed order: the same drive at each faster threshold voltage, then,
-# with sizing, the next two larger drives at the cell's own and each faster voltage.
+# Candidates for a cell, at most two, in a fixed order: the same drive at SLVT, then, with sizing,
+# the next larger drive at SLVT (the next two for a cell already at SLVT). On the top's clock tree
+# database a trial took 1.3 to 1.7 s, most of it the timer's update, so each cell gets the fastest
+# voltage and no step between.
 proc eco_candidates {master sizing} {
   set parts [eco_cell_parts $master]
   if {$parts eq {}} { return {} }
   lassign $parts function value drive vt
   if {![dict exists [eco_masters] $function]} { return {} }
-  set faster [dict get {R {R L SL} L {L SL} SL {SL}} $vt]
   set family [lsort -real -index 0 [dict get [eco_masters] $function]]
-  set drives [lsort -unique -real [lmap entry $family {lindex $entry 0}]]
-  set larger [lrange [lmap v $drives {expr {$v > $value ? $v : [continue]}}] 0 1]
   set candidates {}
-  foreach size [concat [list $value] [expr {$sizing ? $larger : {}}]] {
+  foreach entry $family {
+    lassign $entry v d t name
+    if {$vt ne "SL" && $v == $value && $d eq $drive && $t eq "SL"} { lappend candidates $name }
+  }
+  if {$sizing} {
+    set sizes {}
     foreach entry $family {
       lassign $entry v d t name
-      if {$v != $size || $t ni $faster || $name eq $master} continue
-      if {$v == $value && $d ne $drive} continue
+      if {$v <= $value || $t ne "SL" || [dict exists $sizes $v]} continue
+      if {[dict size $sizes] >= ($vt eq "SL" ? 2 : 1)} break
+      dict set sizes $v $name
       lappend candidates $name
     }
   }
@@ -216,12 +221,25 @@ proc eco_cell_state {inst} {
     }
   }
   set slews [lmap pin $inputs {get_property $pin slew_max}]
-  return [list [eco_slack [concat $outputs $drivers] slack_max] [eco_slack $outputs slack_min] \
+  return [list [eco_slack [concat $outputs $drivers] slack_max] [eco_slack [concat $outputs $drivers] slack_min] \
     [tcl::mathfunc::max 0 {*}$slews] $slews]
+}
+
+# Drivers whose nets carry no parasitics. A cell replaced in the timer keeps its nets' parasitics
+# only where they were read from a SPEF; where they were estimated, the nets are left without
+# any (on the partition's routed database, 98 unannotated drivers stayed 98 after swaps on its
+# extraction and became 253 after swaps on placement estimates), and would read with no wire.
+proc eco_unannotated {} {
+  tee -quiet -variable log {report_parasitic_annotation}
+  if {![regexp {Found (\d+) unannotated drivers} $log -> count]} {
+    error "setup swaps: no count of unannotated drivers in: $log"
+  }
+  return $count
 }
 
 proc eco_setup_swaps {sizing target hold_floor max_passes max_trials} {
   set block [ord::get_db_block]
+  set unannotated [eco_unannotated]
   set slew_limit 320.0
   set changed [dict create]
   set trials 0
@@ -301,6 +319,9 @@ proc eco_setup_swaps {sizing target hold_floor max_passes max_trials} {
     if {[lrange [eco_cell_parts $now] 0 2] ne [lrange [eco_cell_parts $master] 0 2]} { incr resized }
   }
   sta::delays_invalid
+  if {[eco_unannotated] > $unannotated} {
+    error "setup swaps: [eco_unannotated] drivers without parasitics after the swaps, $unannotated before"
+  }
   puts "setup swaps: [dict size $changed] cells changed, $resized of them to a new drive, $trials trials"
   return $changed
 }
